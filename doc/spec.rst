@@ -1,0 +1,461 @@
+.. ----------------------------------------------------------------
+.. spec.rst
+.. Plainview-NLC slice specification
+.. ----------------------------------------------------------------
+
+==========================================
+Plainview-NLC slice: design specification
+==========================================
+
+1 Overview
+==========
+
+The slice corrects the fibre nonlinearity of four dual-polarization 16QAM
+symbols per cycle with a first-order perturbation model, and turns the
+corrected symbols into 6-bit max-log LLRs for the decoder. 32 slices serve
+one 130 GBd carrier, so each slice runs at 130 GBd / 32 = 4.0625 GBd, which
+is four symbols per cycle of a 1.015625 GHz clock (984.6 ps).
+
+The slice has three levels. The top, ``nlc_slice``, holds one window
+partition ``nlc_window`` (instance ``u_window``), four copies of the lane
+partition ``nlc_lane`` (``u_lane0`` to ``u_lane3``), the bus stations in
+the channels between them, and the east strip with the link interface and
+output merge. Both partitions are hardened once and placed as macros. Lanes
+are not mirrored.
+
+The window partition slices hard decisions, keeps a 13-group decision
+window, delays the soft symbols to match, numbers and samples groups, and
+holds every configuration register and the LMS engine that adapts the
+coefficients. Lane ``j`` corrects symbol ``j`` of every group, computes its
+LLRs and keeps every sampled symbol's class sums and corrected value in
+three SRAMs until the decoder returns its decision.
+
+1.1 Sizing parameter
+--------------------
+
+K is the number of coefficient classes. It is a package constant
+(``nlc_pkg::K``), planned at 4 and legal from 3 to 5. The stored class-sum
+width follows from it.
+
+.. table:: Widths that follow from K
+
+   ===========================  ===========  =====  =====  =====
+   Quantity                     Formula      K = 3  K = 4  K = 5
+   ===========================  ===========  =====  =====  =====
+   Stored class sum width Ws    144 / (4K)   12     9      7
+   Class sums stored            4K           12     16     20
+   Readback payload (bits)      4K Ws + 32   176    176    172
+   Coefficient bus (bits)       20K          60     80     100
+   ===========================  ===========  =====  =====  =====
+
+The division for Ws is rounded down.
+
+2 Data formats
+==============
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right,
+which rounds toward minus infinity. "Round" means add half an LSB of the
+result, then shift right arithmetically. ``sat_W(v)`` clamps ``v`` to the
+W-bit signed range.
+
+.. table:: Bus formats
+
+   ================  ==========================================================
+   Item              Format
+   ================  ==========================================================
+   Soft symbol       four 8-bit components in bits [31:0]: x_I [7:0],
+                     x_Q [15:8], y_I [23:16], y_Q [31:24]
+   Group             four soft symbols, 128 bits, symbol 0 (the earliest)
+                     in bits [31:0]
+   Hard decision     8 bits per symbol, 2 bits per component in the component
+                     order above; component c holds its magnitude bit in bit
+                     2c and its sign bit in bit 2c+1
+   Window            52 decisions, 416 bits, groups g-6 to g+6; window
+                     position s holds bits [8s+7:8s], and s = 4h + i for
+                     symbol i of group g-6+h
+   Coefficients      class c in bits [20c+19:20c] of the coefficient bus:
+                     CI in [20c+9:20c], CQ in [20c+19:20c+10], 10-bit each
+   LLR               6-bit signed, 8 per symbol, 48 bits per symbol
+   ================  ==========================================================
+
+2.1 Hard decisions
+------------------
+
+A component ``v`` (8-bit signed) is sliced against the threshold ``T``
+(7-bit unsigned register ``THRESHOLD``):
+
+* sign bit = 1 when ``v < 0``
+* magnitude bit = 1 when ``|v| >= T`` (``|-128|`` is 128)
+
+The decision level of a component is ``(sign ? -1 : +1) * (mag ? 3 : 1)``.
+The complex decision of polarization x at window position s is
+``x(s) = lev(s, x_I) + i lev(s, x_Q)``, and ``y(s)`` alike.
+
+2.2 LLR bit mapping
+-------------------
+
+For one symbol, LLR number ``b = 2c + t`` occupies bits [6b+5:6b], where c
+is the component (0 x_I, 1 x_Q, 2 y_I, 3 y_Q) and t is 0 for the sign bit
+and 1 for the magnitude bit. A positive LLR means the bit is more likely 0.
+Sign bit 1 means a negative component, and magnitude bit 1 means an outer
+level (3).
+
+On the slice output, symbol i of a group sits in ``llr_data[48i+47:48i]``.
+
+3 Lane function
+===============
+
+Lane j handles symbol j of every group. Its own window is the 49 decisions
+at positions j to j+48 of the window, renumbered 0 to 48, so that its own
+symbol k is at position 24 in every lane.
+
+3.1 Pair set and classes
+------------------------
+
+The lane uses the 128 ordered index pairs (m, n) with m and n in -24 to
++24, ``|m * n| <= 4``, and (0, 0) left out. Pair (m, n) falls in class
+``min(K-1, floor(log2(|m| + |n|)))``.
+
+.. table:: Pairs per class
+
+   ======  =================  =====  =====  =====
+   Class   ``|m| + |n|``      K = 3  K = 4  K = 5
+   ======  =================  =====  =====  =====
+   0       1                  4      4      4
+   1       2 to 3             20     20     20
+   2       4 to 7             104    36     36
+   3       8 to 15                   68     32
+   4       16 to 24                         36
+   ======  =================  =====  =====  =====
+
+For K = 3 class 2 holds every pair with ``|m| + |n| >= 4``, and for K = 4
+class 3 every pair with ``|m| + |n| >= 8``.
+
+3.2 Triplets and class sums
+---------------------------
+
+For each pair, with positions ``a = 24 + m``, ``b = 24 + m + n`` and
+``t = 24 + n`` in the lane's own window:
+
+* ``D = x(a) conj(x(b)) + y(a) conj(y(b))``, exact (components in -36 to 36)
+* ``Tx = x(t) D`` and ``Ty = y(t) D``, exact (components in -216 to 216)
+
+The full-precision class sums are ``Sx[c] = sum of Tx`` and
+``Sy[c] = sum of Ty`` over the pairs of class c. They fit 16 bits.
+
+Each class-sum component is rounded and saturated to the stored width:
+``Sr = sat_Ws((S + 16) >>> 5)``. The four stored components of class c are
+``Sr_xI[c], Sr_xQ[c], Sr_yI[c], Sr_yQ[c]``. The lane uses the stored values
+for its own correction, so the LMS engine later sees exactly the values
+that were applied.
+
+3.3 Correction
+--------------
+
+With the coefficients ``C[c] = CI[c] + i CQ[c]`` (10-bit signed each), the
+lane forms for each polarization p the complex sum
+
+``P_p = sum over c of C[c] * (Sr_pI[c] + i Sr_pQ[c])``
+
+exactly, and the corrected components
+
+``z_pI = sat_8(v_pI - ((Re P_p + 512) >>> 10))``
+``z_pQ = sat_8(v_pQ - ((Im P_p + 512) >>> 10))``
+
+where ``v`` is the soft symbol. The corrected symbol z has the soft-symbol
+format.
+
+3.4 LLRs
+--------
+
+Each corrected component ``v`` (8-bit signed) gives two bases with the
+threshold T:
+
+* sign bit: ``v`` when ``|v| <= T``, else ``2v - T`` for ``v > 0`` and
+  ``2v + T`` for ``v < 0``
+* magnitude bit: ``T - |v|``
+
+These are the max-log LLRs of a Gray-mapped 4-level component with levels
+at plus and minus T/2 and 3T/2, up to a common factor that the LLR scale R
+absorbs. Each LLR is ``sat(((base * R) + 2048) >>> 12)`` with R the 12-bit
+unsigned LLR scale, and the result is clamped to -31 to +31.
+
+3.5 Lane pipeline
+-----------------
+
+The lane's input register (stage L0) captures the window bus, its soft
+symbol and the sample fields. The lane's LLR register is stage L12, 12
+cycles later. Coefficients are captured from the parameter bus into the
+lane's stage L7 register, and the threshold and LLR scale into its stage
+L10 register; the window partition launches each with the matching delay
+(see 4.6), so every lane applies a parameter value from the same group.
+The intermediate stages are the lane's own choice.
+
+3.6 Sample store
+----------------
+
+When a group's sample mark for the lane is set, the lane stores an entry at
+address ``tag[6:0]`` of its three 128x64 SRAMs:
+
+.. table:: SRAM entry (192 bits, SRAM w holds bits [64w+63:64w])
+
+   ==============  ===========================================================
+   Bits            Field
+   ==============  ===========================================================
+   [4K Ws - 1:0]   stored class sums; class-sum field ``q = 4c + p`` (p = 0
+                   x_I, 1 x_Q, 2 y_I, 3 y_Q) in bits [Ws q + Ws - 1:Ws q]
+   next 32 bits    corrected symbol z
+   next 9 bits     tag[15:7]
+   next bit        no-train bit
+   rest            zero
+   ==============  ===========================================================
+
+The first 4K Ws + 32 bits are the readback payload.
+
+The entry is written at the clock edge that ends stage L10 (the edge at
+which stage L11 would be captured). A decision word for the lane reads the
+SRAMs at the same edge; the read then takes the SRAMs and the write goes
+one edge later from a one-entry buffer. A read at the edge of a write thus
+returns the entry as it was before the write. Decision words reach a lane
+at least four cycles apart, so the buffer never holds two writes.
+
+3.7 Decision words and readback
+-------------------------------
+
+A decision word (type 0) whose lane field equals ``lane_id`` is captured in
+the lane's link input register at edge ``e``. The SRAMs are read at address
+``tag[6:0]`` at edge ``e+1``, and the lane's readback register is loaded at
+edge ``e+2`` with:
+
+* the payload as read
+* the decision [7:0] of the word
+* stale = 1 when the stored tag[15:7] differs from the word's tag[15:7]
+* the stored no-train bit
+* valid = 1
+
+The readback register holds valid = 0 in every other cycle. The lane's
+``rb_out`` is its own readback register when that is valid, else its
+``rb_in`` (a feedthrough). An entry not written since reset gives an
+undefined payload and stale bit; the LMS engine never uses one (4.5).
+
+4 Window partition function
+===========================
+
+4.1 Input, slicing and window
+-----------------------------
+
+Edges are counted from the one at which the window partition's input
+register samples group g (edge 0).
+
+.. table:: Window partition pipeline
+
+   ======  ===================================================================
+   Edge    Register
+   ======  ===================================================================
+   0       input register: sym_valid and sym_data of group g
+   1       decisions of group g, sliced with the threshold register's value
+           in the cycle after edge 0
+   7       decisions of group g+6 are sliced, so the window of g is complete;
+           the window bus, soft symbols, valid, sample marks, tag, frame and
+           no-train of group g leave the east edge
+   ======  ===================================================================
+
+The window bus launched at edge 7 holds the decisions of groups g-6 to
+g+6. While the partition is in reset the input register holds valid = 0
+and data 0, and the decision window and the validity history are cleared.
+A gap (sym_valid low) still shifts the window, so latency never changes.
+The decisions of a gap group are sliced from whatever sym_data held.
+
+4.2 Group numbering, sampling and tags
+--------------------------------------
+
+The partition numbers valid groups from reset: the first valid group after
+reset is group 0, and gap groups take no number. For a valid group with
+number g (20-bit, wrapping):
+
+* sample mark bit ``g[3:2]`` is set when ``g[1:0] = 0``, so lane g[3:2]
+  stores it; no mark is set for a gap group
+* tag = ``g[19:4]``
+* frame = 1 when ``g[19:0] = 0`` (this becomes ``llr_mark``)
+
+4.3 Validity history and no-train
+---------------------------------
+
+The partition keeps the valid bits of the 13 groups in the window. A
+group's no-train bit is set when any of the 13 groups in its window is
+invalid, which includes groups that entered before or during reset.
+
+4.4 Configuration registers
+---------------------------
+
+Configuration words (type 1) carry a 6-bit address in [29:24] and data in
+[23:0]. A configuration word launched by the east strip at edge t updates
+its register at edge t+6. Writes to unmapped addresses are ignored.
+
+.. table:: Configuration registers
+
+   =========  ===============  =========  ====================================
+   Address    Name             Reset      Fields
+   =========  ===============  =========  ====================================
+   0 to K-1   COEF[c]          0          [9:0] CI, [19:10] CQ
+   0x10       LMS_CTRL         0x00A00    [0] enable, [12:8] step
+   0x11       THRESHOLD        64         [6:0] T
+   0x12       NOISE_VAR        2048       [15:0] N
+   =========  ===============  =========  ====================================
+
+Each coefficient is held as a 24-bit signed accumulator per component. The
+coefficient is the accumulator's bits [23:14]. A COEF write loads the
+accumulator with the data shifted left by 14.
+
+4.5 LMS engine
+--------------
+
+A readback captured in the partition's readback input register at edge a
+is accepted when, with the register values after edge a:
+
+* LMS_CTRL enable is 1
+* at least 2,048 valid groups have entered the input register since reset
+* no COEF write took place at an edge in a-2111 to a (hold-off)
+* its stale and no-train bits are 0
+
+An accepted readback updates every coefficient at edge a+6 (commit):
+
+* decision levels per component with ``A = T >> 1``:
+  ``d = level * A``, with T as in the register after edge a
+* error ``e_p = d_p - z_p`` for each polarization p (complex)
+* gradient ``G[c] = e_x conj(Sr_x[c]) + e_y conj(Sr_y[c])``, exact
+* ``acc[c] = sat_24(acc[c] - (G[c] >>> step))`` for I and Q, with the step
+  held after edge a
+
+A COEF write or a LMS_CTRL write with enable 0 at any edge from a+1 to a+6
+cancels the update in full. A COEF write thus always wins over an update
+that would commit at the same edge. Readbacks arrive at least four cycles
+apart, so updates in the engine's pipeline never collide, and their effects
+add in order of acceptance.
+
+4.6 Parameter bus
+-----------------
+
+The group whose window leaves the partition at edge u uses the coefficient
+values, the threshold and the LLR scale held after edge u. To meet the
+lane's capture stages, the partition launches the coefficients 7 cycles
+and the threshold and LLR scale 10 cycles after the value was in its
+register.
+
+4.7 LLR scale
+-------------
+
+The LLR scale is ``R = min(4095, floor(2^22 / N))``, and 4095 for N = 0.
+It resets to 2048. A NOISE_VAR write at edge w starts a sequential divider,
+and R takes the new value at edge w+24. A write during a division restarts
+it, and the earlier result is discarded.
+
+5 Top level function
+====================
+
+5.1 Bus stations and output merge
+---------------------------------
+
+The station in channel cj registers the window, soft-symbol and parameter
+bits that lanes j and above use, and the LLR bits of lanes below j. The
+east strip registers lane 3's LLR chain in the output register, which
+launches the group's LLRs at edge 25, together with llr_valid and llr_mark
+delayed from the window bus.
+
+5.2 Link interface
+------------------
+
+A word completes its handshake at an edge where ``dec_valid`` and
+``dec_ready`` are both 1. ``dec_ready`` is a register.
+
+* Reserved words (types 2 and 3) are accepted and dropped.
+* A decision word accepted while the FIFO holds two or more decision words
+  (its state after the previous edge) is dropped. Only training samples are
+  lost, and decision delay stays bounded when configuration bursts and
+  continuous decisions share the FIFO.
+* Other words enter the eight-word FIFO in order.
+* ``dec_ready`` after edge e is 1 when the FIFO holds at most 7 words after
+  edge e and the east strip is out of reset, so no word is ever refused
+  by a full FIFO.
+
+The dispatcher launches the FIFO's head word at the edge after it became
+the head: a configuration word at once, a decision word only when the
+previous decision word was launched at least four edges earlier. Words
+leave in FIFO order, so a configuration word behind a waiting decision
+waits too.
+
+A word launched at edge t reaches lane j's link input register at edge
+t+4-j and the window partition's at edge t+5.
+
+5.3 Reset
+---------
+
+``rst_n`` is asynchronous and active low. It is synchronized by three flops
+in the east strip, and a reset pipeline distributes it so that every level
+enters and leaves reset at the same edge. The minimum reset length is 16
+cycles of ``clk``.
+
+.. table:: Reset timing, for rst_n first sampled low at edge r and first
+   sampled high again at edge r'
+
+   ================  ======================================================
+   Edge              Event
+   ================  ======================================================
+   r+3               the reset pipeline's first register is set
+   r+4               ``dec_ready`` is 0 from this edge on
+   r+7               every reset register of every level is cleared, and
+                     ``llr_valid`` and ``llr_mark`` are 0 from this edge
+   r'+6              last edge at which reset registers are cleared
+   r'+7              first edge with every level out of reset; the window
+                     partition samples its first group, and ``dec_ready``
+                     is 1 after this edge
+   r'+8              first edge at which a word can complete its handshake
+   ================  ======================================================
+
+Symbols sampled by the window partition's input register while it is in
+reset are dropped. Every group whose LLRs would leave at edge r+7 or later
+is lost: it leaves with ``llr_valid`` 0. Stations and lane pipelines have
+no reset; a reset of 16 cycles or more flushes them with invalid groups.
+Words in the FIFO or on their way to the partitions are lost. A reset of the slice alone restarts the group count, and
+the decoder realigns on llr_mark (5.4).
+
+5.4 Frame alignment
+-------------------
+
+``llr_mark`` is 1 with every group whose number is a multiple of 2^20, so
+first with group 0 after reset. The decoder finds the lane and tag of a
+sampled symbol by counting valid LLR groups from the last mark with the
+rule of 4.2.
+
+6 Latency
+=========
+
+Latency counts the clock edges from the one that samples group g at the
+input (edge 0) to the one that launches its LLRs at the output (edge 25).
+Every group has this latency, valid or not.
+
+.. table:: Latency of lane j
+
+   ============  ============================================
+   Edge          Register
+   ============  ============================================
+   0             window partition input register
+   1             decisions of group g
+   7             window of g complete, launched east
+   8 to 8+j      stations c0 to cj
+   9+j           lane j input register (L0)
+   21+j          lane j LLR register (L12)
+   22+j to 24    stations c(j+1) to c3
+   25            output register in the east strip
+   ============  ============================================
+
+``llr_data`` carries deterministic values from 25 cycles after the end of
+reset on, for gap groups too; before that it is undefined.
+
+7 Clocking, modes and scan
+==========================
+
+One clock, ``clk``, at 984.6 ps in mode ``func`` and 10 ns in mode
+``shift``. Every flop is a scan flop except the first stage of the reset
+synchronizer. Clock gates are integrated clock-gating cells behind one
+wrapper, with their test enable on ``scan_en``.

@@ -1,0 +1,30 @@
+# ------------------------------------------------------------------
+# nlc_lane.limits.toml
+# Lane partition limits from the specification
+# ------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 48000
+
+[limits]
+ir_drop_pct = 0.5
+
+[power]
+macro_mw.fakeram7_128x64 = 1.5
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 0.9846
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
