@@ -278,6 +278,9 @@ number g (20-bit, wrapping):
 * tag = ``g[19:4]``
 * frame = 1 when ``g[19:0] = 0`` (this becomes ``llr_mark``)
 
+A gap group carries no mark and no frame, and its tag field holds bits
+[19:4] of the number that the next valid group will take.
+
 4.3 Validity history and no-train
 ---------------------------------
 
@@ -328,7 +331,9 @@ An accepted readback updates every coefficient at edge a+6 (commit):
   held after edge a
 
 A COEF write or a LMS_CTRL write with enable 0 at any edge from a+1 to a+6
-cancels the update in full. A COEF write thus always wins over an update
+cancels the update in full. Writes to COEF addresses from K to 15 are
+ignored, and neither start a hold-off nor cancel an update. Reset clears
+the hold-off and the warm-up count. A COEF write thus always wins over an update
 that would commit at the same edge. Readbacks arrive at least four cycles
 apart, so updates in the engine's pipeline never collide, and their effects
 add in order of acceptance.
@@ -347,8 +352,9 @@ register.
 
 The LLR scale is ``R = min(4095, floor(2^22 / N))``, and 4095 for N = 0.
 It resets to 2048. A NOISE_VAR write at edge w starts a sequential divider,
-and R takes the new value at edge w+24. A write during a division restarts
-it, and the earlier result is discarded.
+and R takes the new value at edge w+24. A second write at an edge from w+1
+to w+23 restarts the division, and the earlier result is discarded; a
+second write at edge w+24 leaves the earlier result to land at that edge.
 
 5 Top level function
 ====================
