@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------
+// nlc_bus_stage.sv
+// One register stage of a top-level bus
+// ----------------------------------------------------------------
+
+module nlc_bus_stage #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  always_ff @(posedge clk) begin
+    q <= d;
+  end
+
+endmodule
