@@ -93,8 +93,9 @@ one register or resource.
    Configuration during traffic                  applies from the group stated in the
                                                  specification, section 4.6
    NOISE_VAR write during a division             the division restarts; the older result is lost
-   Reset in mid-transfer                         dec_ready is 0 from edge r+4; a word accepted
-                                                 before that edge is lost with the FIFO contents
+   Reset in mid-transfer                         dec_ready is 0 after edge r+4; a word accepted
+                                                 at or before that edge is lost with the FIFO
+                                                 contents
    ============================================  =================================================
 
 5 Partition ports
@@ -126,7 +127,7 @@ which it samples ``rst_n`` low.
    par_scale_out     out  12         east   LLR scale R
    par_thresh_out    out  7          east   threshold T
    rb_in             in   RB_W       east   readback
-   dl_valid          in   1          south  link word valid
+   dl_valid          in   1          south  configuration word valid
    dl_data           in   32         south  link word
    clk               in   1          south  clock
    rst_n             in   1          south  synchronous reset
@@ -167,7 +168,7 @@ which it samples ``rst_n`` low.
    llr_out           out  192        east   {own LLRs, llr_in}
    rb_in             in   RB_W       east   readback chain from the east
    rb_out            out  RB_W       west   own readback when valid, else rb_in
-   dl_valid          in   1          south  link word valid
+   dl_valid          in   1          south  decision word valid
    dl_data           in   32         south  link word
    lane_id           in   2          south  lane number, tied at the top
    clk               in   1          south  clock
@@ -178,7 +179,9 @@ which it samples ``rst_n`` low.
    ================  ===  =========  =====  ============================================
 
 Every ``_out`` port that repeats an ``_in`` port is a buffered feedthrough
-with no register.
+with no register. The east strip sets a lane's ``dl_valid`` only for
+decision words and the window partition's only for configuration words;
+each partition still checks the word type.
 
 5.3 Readback bus
 ----------------
