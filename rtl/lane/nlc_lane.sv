@@ -89,7 +89,7 @@ module nlc_lane
     .rst           (rst),
     .scan_en       (scan_en),
     .win           (win_data_in[LANE_WIN_W-1:0]),
-    .\soft         (soft_in[SYM_W-1:0]),
+    .soft_symbol   (soft_in[SYM_W-1:0]),
     .valid         (win_valid_in),
     .mark          (win_mark_in[0]),
     .tag           (win_tag_in),
