@@ -11,7 +11,7 @@ Plainview-NLC slice: interfaces
 =============
 
 The slice ports are listed below by edge. North and south carry no pins.
-N is ``nlc_pkg::SLICE_CHAINS``.
+N is ``nlc_pkg::SLICE_CHAINS``, 45 at present: eight chains for each lane, eight for the window partition and five for the top.
 
 .. table:: nlc_slice ports
 

@@ -11,6 +11,16 @@ synth = "build/nlc_slice/synth/nlc_slice.v"
 def   = "build/nlc_slice/final/nlc_slice.def"
 gds   = "build/nlc_slice/final/nlc_slice.gds"
 
+# Scan ports carry no traffic in functional mode; the specification
+# budgets them for shift only.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/nlc_slice.sdc"]

@@ -11,6 +11,36 @@ synth = "build/nlc_window/synth/nlc_window.v"
 def   = "build/nlc_window/final/nlc_window.def"
 gds   = "build/nlc_window/final/nlc_window.gds"
 
+# Partition port budgets, from the bus plan (derived in the specification)
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["scan_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["sym_*"]
+input_ns  = [0.0, 0.45]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = ["*"]
+input_ns  = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4.0
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/nlc_window.sdc"]

@@ -64,7 +64,7 @@ package nlc_pkg;
   // Scan chains
   localparam int LANE_CHAINS      = 8;
   localparam int WINDOW_CHAINS    = 8;
-  localparam int TOP_CHAINS       = 4;
+  localparam int TOP_CHAINS       = 5;
   localparam int SLICE_CHAINS     = 4 * LANE_CHAINS + WINDOW_CHAINS + TOP_CHAINS;
 
 endpackage

@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------
+# Makefile
+# Synthesis and layout of every level, stage by stage
+# ----------------------------------------------------------------
+
+include tools/tools.mk
+
+THREADS    ?= 6
+BUILD      := build
+PARTITIONS := nlc_lane nlc_window
+LEVELS     := $(PARTITIONS) nlc_slice
+
+.PHONY: help flow FORCE $(foreach level,$(LEVELS),synth-$(level))
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+help:
+	@echo "make synth-LEVEL | floorplan-LEVEL | macros-LEVEL | pins-LEVEL | taps-LEVEL"
+	@echo "     pdn-LEVEL | place-LEVEL | picture-LEVEL | early-LEVEL | flow"
+	@echo "LEVEL is one of $(LEVELS); THREADS=$(THREADS)"
+
+flow: $(foreach level,$(LEVELS),picture-$(level))
+
+# ================================================================
+# Sources
+# ================================================================
+
+RTL_COMMON     := rtl/common/nlc_pkg.sv \
+                  $(filter-out rtl/common/nlc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+RTL_nlc_lane   := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv))
+RTL_nlc_window := $(RTL_COMMON) $(sort $(wildcard rtl/window/*.sv))
+RTL_nlc_slice  := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv rtl/window/*.sv rtl/top/*.sv))
+
+# The slice is built round its hardened partitions.
+BLACKBOXES_nlc_slice := nlc_lane nlc_window
+
+FLOW_COMMON := flow/stage.tcl flow/platform.tcl flow/tracks.tcl flow/partition.tcl
+
+# The slice places hardened partitions, not SRAMs, and has a grid of
+# its own up to M9.
+SCRIPT_nlc_slice_macros := flow/slice_macros.tcl
+SCRIPT_nlc_slice_pins   := flow/slice_pins.tcl
+SCRIPT_nlc_slice_pdn    := flow/slice_pdn.tcl
+
+# script STAGE, LEVEL
+script = $(or $(SCRIPT_$(2)_$(1)),flow/$(1).tcl)
+
+# ================================================================
+# Content stamps
+# ================================================================
+
+# Each stage has a stamp that holds the hashes of its inputs. The
+# stamp is rewritten only when a hash changes, so a stage reruns on a
+# change of content, never of a date alone.
+#
+# stamp INPUTS
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ================================================================
+# Synthesis
+# ================================================================
+
+$(BUILD)/%/synth/inputs.sha256: FORCE
+	$(call stamp,$(RTL_$*) constraints/$*.sdc tools/synth.tcl tools/tools.mk)
+
+# The netlist carries the level's name, and feeds the floorplan.
+define synth_rules
+$(BUILD)/$(1)/synth/$(1).v: $(BUILD)/$(1)/synth/inputs.sha256
+	$$(call synthesize,$(1),$(BUILD)/$(1)/synth,constraints/$(1).sdc,$(BLACKBOXES_$(1)),$(RTL_$(1)),$(BUILD)/$(1)/synth/synth.log)
+	@cat $(BUILD)/$(1)/synth/summary.txt
+
+$(BUILD)/$(1)/2_1_floorplan.sha256: $(BUILD)/$(1)/synth/$(1).v
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# ================================================================
+# Layout stages
+# ================================================================
+
+# layout_stage NAME, DATABASE, INPUT
+define layout_stage
+$(BUILD)/%/$(2).sha256: $(3) FORCE
+	$$(call stamp,$$(filter-out FORCE,$$^) $$(call script,$(1),$$*) $(FLOW_COMMON) flow/$$*.tcl constraints/$$*.sdc tools/tools.mk)
+
+$(BUILD)/%/$(2).odb: $(BUILD)/%/$(2).sha256
+	$$(call layout,$$*,$$(call script,$(1),$$*),$(BUILD)/$$*/$(1).log)
+
+$(1)-%: $(BUILD)/%/$(2).odb
+	@true
+endef
+
+$(eval $(call layout_stage,floorplan,2_1_floorplan,))
+$(eval $(call layout_stage,macros,2_2_macros,$(BUILD)/%/2_1_floorplan.odb))
+$(eval $(call layout_stage,pins,2_3_pins,$(BUILD)/%/2_2_macros.odb))
+$(eval $(call layout_stage,taps,2_4_taps,$(BUILD)/%/2_3_pins.odb))
+$(eval $(call layout_stage,pdn,2_5_pdn,$(BUILD)/%/2_4_taps.odb))
+$(eval $(call layout_stage,place,3_place,$(BUILD)/%/2_5_pdn.odb))
+
+# ================================================================
+# Partition views
+# ================================================================
+
+# A partition's LEF and Liberty from its placed database. The views'
+# own hashes are the stamp that the slice's stages read.
+$(BUILD)/%/abstract.sha256: $(BUILD)/%/3_place.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) flow/abstract.tcl $(FLOW_COMMON) flow/$*.tcl constraints/$*.sdc tools/tools.mk)
+
+# Each corner's Liberty is written in a session of its own, since a
+# view written with several corners loaded takes the slow corner's
+# clock-to-output times.
+$(BUILD)/%/views/views.done: $(BUILD)/%/abstract.sha256
+	$(foreach corner,SS TT FF,CORNER=$(corner) $(call layout,$*,flow/abstract.tcl,$(BUILD)/$*/abstract_$(corner).log) && ) true
+	touch $@
+
+$(BUILD)/%/views/views.sha256: $(BUILD)/%/views/views.done FORCE
+	$(call stamp,$(BUILD)/$*/views/$*.lef $(foreach corner,ss tt ff,$(BUILD)/$*/views/$*_$(corner).lib))
+
+abstract-%: $(BUILD)/%/views/views.sha256
+	@true
+
+PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/views.sha256)
+
+$(BUILD)/nlc_slice/2_1_floorplan.sha256: $(PARTITION_VIEWS)
+
+# ================================================================
+# Picture
+# ================================================================
+
+# The slice's picture needs the partitions' outlines.
+PICTURE_LEF_nlc_slice := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+
+$(BUILD)/%/place.png: $(BUILD)/%/3_place.odb flow/picture.py
+	PICTURE_LEF="$(PICTURE_LEF_$*)" QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -rd defpath=$(BUILD)/$*/3_place.def -rd out=$@ -r flow/picture.py
+
+picture-%: $(BUILD)/%/place.png
+	@true
+
+# ================================================================
+# Early sign-off
+# ================================================================
+
+# Constraints and taps of the placed level, or of the netlist where
+# a level is not placed yet.
+early-%: FORCE
+	@if [ -f $(BUILD)/$*/3_place.def ]; then database=$(BUILD)/$*/3_place.def; \
+	  else database=$(BUILD)/$*/synth/$*.v; fi; \
+	  signoff run signoff/$*.toml --early $$database --out $(BUILD)/$*/early -j $(THREADS)

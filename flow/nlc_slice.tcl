@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------
+# nlc_slice.tcl
+# Slice floorplan and placement settings
+# ----------------------------------------------------------------
+
+source flow/partition.tcl
+
+# ================================================================
+# Partition views
+# ================================================================
+
+foreach partition {nlc_lane nlc_window} {
+  read_lef     build/$partition/views/$partition.lef
+  read_liberty build/$partition/views/${partition}_ss.lib
+}
+
+# ================================================================
+# Floorplan
+# ================================================================
+
+# Partitions stand as full-height columns on a 12 um south channel,
+# west to east in data-flow order, with 12 um channels c0 to c3
+# between them and the 12 um east strip c4. As in the partitions,
+# the core leaves one row at the south edge.
+set die_width   374.0
+set die_height  120.0
+set core_bottom   0.270
+set core_top    119.880
+set max_layer   M7
+
+# ================================================================
+# Partitions
+# ================================================================
+
+# Each partition's origin lies on the 48 nm M4 and M5 pitch and the
+# 64 nm M6 pitch, so that its pins fall on the slice's tracks: x is
+# the plan's position rounded to 48 nm, and y is the highest multiple
+# of 192 nm that keeps the partition inside the core, 11.712 um. No
+# copy is mirrored.
+#
+#   instance  x
+set partition_columns {
+  u_window    2.016
+  u_lane0    54.000
+  u_lane1   134.016
+  u_lane2   214.032
+  u_lane3   294.000
+}
+set partition_y 11.712
+
+# ================================================================
+# Pins
+# ================================================================
+
+# The symbol inputs line up with the window's own pins across the
+# 2 um west margin, and llr_data with lane 3's llr_out across the
+# east strip. The link sits above the LLR band, and the clock, reset
+# and scan ports in the rows of the south channel.
+#
+#   group  layer  low      high
+set east_bands {
+  link   M4    52.000   60.000
+  test   M4     0.500   11.400
+}
+
+# ================================================================
+# Power grid
+# ================================================================
+
+# The slice's own rails and M5 and M6 straps serve the channels; M7
+# straps cross everything and land on the partitions' M6 pins; M8
+# and M9 carry power to the bumps, 50 um apart for each rail.
+#
+#   layer  width  spacing  pitch   offset
+set grid_straps {
+  M5     0.120  0.072     5.400   2.700
+  M6     0.288  0.096    10.800   5.400
+  M7     0.544  0.224    10.800   2.700
+  M8     1.600  1.600    25.000  12.500
+  M9     1.600  1.600    25.000  12.500
+}
+
+# ================================================================
+# Taps and placement
+# ================================================================
+
+set tap_distance      25.0
+set macro_halo        {0.5 0.5}
+set place_density     0.60
+set async_inputs      {rst_n}
+set sram_row          {}

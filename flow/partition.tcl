@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------
+# partition.tcl
+# Grid and edge pin slots shared by both partitions
+# ----------------------------------------------------------------
+
+# The window partition and every lane stand side by side at the same
+# height, so that a port and the port that feeds it across a channel
+# lie on one track. Both partitions therefore take their supply straps
+# and east and west pin slots from this file.
+
+set partition_height 108.0
+set max_layer        M6
+
+# The core leaves one row free at the south edge and 2.16 um at the
+# north, so that the outer rails lie inside the die and get their
+# vias. The north edge of the core is then a multiple of 48 nm from
+# the origin, as is an SRAM's origin when it stands flush with it, so
+# the SRAM's M4 pins fall on the M4 tracks.
+set core_bottom      0.270
+set core_top       105.840
+
+# ================================================================
+# Power grid
+# ================================================================
+
+# Rails on M1 and M2 along the rows, M5 straps north-south and M6
+# straps east-west, which are the supply pins. Strap pairs (VSS,
+# VDD) repeat every 20 rows on M5 and every 40 rows on M6. The M6
+# pitch is the wider one because M6 also carries the window bus.
+#
+#   layer  width  spacing  pitch   offset
+set grid_straps {
+  M5     0.120  0.072     5.400   2.700
+  M6     0.288  0.096    10.800   5.400
+}
+
+# ================================================================
+# East and west pin groups
+# ================================================================
+
+# Each group owns a band of the edge, from the south. Its slots are
+# spread evenly over the free tracks of the band, in the order of
+# its fields. A field's width is that of its widest port on the
+# level, with the direction suffix dropped, so a lane's west and
+# east edges and the window's east edge agree. The M4 bands stay
+# below the SRAM row, whose south edge is at 84.24 um in a lane.
+#
+#   group  layer  low      high     fields
+set edge_groups {
+  win    M6     1.000  107.000  {win_valid win_mark win_tag win_frame win_notrain win_data}
+  llr    M4     1.000   26.000  {llr}
+  par    M4    26.600   41.600  {par_coef par_scale par_thresh}
+  soft   M4    42.200   58.400  {soft}
+  rb     M4    59.000   83.000  {rb}
+}
