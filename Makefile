@@ -153,3 +153,17 @@ early-%: FORCE
 	@if [ -f $(BUILD)/$*/3_place.def ]; then database=$(BUILD)/$*/3_place.def; \
 	  else database=$(BUILD)/$*/synth/$*.v; fi; \
 	  signoff run signoff/$*.toml --early $$database --out $(BUILD)/$*/early -j $(THREADS)
+
+# ================================================================
+# Own checks
+# ================================================================
+
+.PHONY: xcheck ci
+
+# Four-state check that no control output is unknown after reset
+xcheck:
+	sh tools/xcheck.sh $(BUILD)/xcheck
+
+# The landing checks, as continuous integration runs them
+ci:
+	THREADS=$(THREADS) sh scripts/ci.sh

@@ -462,6 +462,159 @@ reset on, for gap groups too; before that it is undefined.
 ==========================
 
 One clock, ``clk``, at 984.6 ps in mode ``func`` and 10 ns in mode
-``shift``. Every flop is a scan flop except the first stage of the reset
-synchronizer. Clock gates are integrated clock-gating cells behind one
-wrapper, with their test enable on ``scan_en``.
+``shift``. The modes differ in ``scan_en`` alone: ``func`` holds it at 0,
+and ``shift`` leaves it free as a port with its 4.0 ns budget, because a
+clock gate whose test enable is held at 1 passes no clock edge in the
+timer. Setup uncertainty is 30 ps and hold 8 ps in both modes, with 5%
+derates early and late on cells and nets. Setup closes at SS (0.63 V,
+100 C) and hold at SS and FF.
+
+Every flop is a scan flop except the first stage of the reset
+synchronizer. The ASAP7 scan flop has only an inverted output, so every
+chain inverts the shifted data at each flop. Chains hold at most 1,000
+flops. Each partition brings its own chains to the top.
+
+.. table:: Scan chains (``nlc_pkg``)
+
+   ==========  ======  ========  ===============
+   Level       Chains  Flops     Flops per chain
+   ==========  ======  ========  ===============
+   nlc_lane    8       2,968     371 at most
+   nlc_window  8       3,160     395 at most
+   top         5       4,127     826 at most
+   Slice       45
+   ==========  ======  ========  ===============
+
+The flop counts are those of the placed netlists of the runs recorded in
+runs/. Clock gates are integrated clock-gating cells behind one wrapper,
+with their test enable on ``scan_en``.
+
+7.1 Clock tree plan
+-------------------
+
+The clock enters at the east edge inside the south channel. A top trunk
+runs west along the south channel and drives, through a balanced tree,
+the south-edge clock pin of each partition and the leaf groups of every
+station. Every flop and SRAM clock pin of the slice is one sink population
+with one target latency.
+
+.. table:: Clock latency targets at SS
+
+   =====================================  ==============  ===========
+   Point                                  Target (ps)     Tolerance
+   =====================================  ==============  ===========
+   partition clock pin                    300             25
+   partition flops and SRAMs              500             25
+   station and east-strip flops           500             25
+   worst insertion, against 595           550
+   skew across both levels, against 100   100 at most
+   =====================================  ==============  ===========
+
+A partition's own tree adds 200 ps from its pin, and its internal latency
+is given to the top tree builder as that pin's insertion delay.
+
+8 Floorplan
+===========
+
+The outline is 374 um by 120 um, about 3:1 with the long side east to
+west. The partitions stand as full-height columns on a 12 um south
+channel, west to east in data-flow order, with 12 um channels between
+them. North and south edges carry no pins.
+
+.. table:: Floorplan regions
+
+   ==============================  =========  ============  ==============
+   Region                          x (um)     Size (um)     Contents
+   ==============================  =========  ============  ==============
+   west margin                     0          2 x 108       symbol pins
+   u_window                        2.016      40 x 108      partition
+   c0                              42         12 x 108      station
+   u_lane0                         54         68 x 108      partition
+   c1                              122        12 x 108      station
+   u_lane1                         134.016    68 x 108      partition
+   c2                              202        12 x 108      station
+   u_lane2                         214.032    68 x 108      partition
+   c3                              282        12 x 108      station
+   u_lane3                         294        68 x 108      partition
+   c4 east strip                   362        12 x 108      output, link
+   south channel                   0          374 x 11.7    clock, reset,
+                                                            link stations
+   ==============================  =========  ============  ==============
+
+Partition origins are the plan's positions rounded to the 48 nm pitch of
+M4 and M5, and the partitions stand at y = 11.712 um, the highest multiple
+of 192 nm that keeps them inside the core, so every partition pin falls
+on the slice's tracks. The south channel is therefore 11.7 um high.
+
+Each lane keeps its three SRAMs (16.72 x 21.6 um each) in one row flush
+with the north edge of its core. All SRAM pins lie on one M4 edge. The
+west SRAM is mirrored to face east and the middle one faces west, so
+that they share an 11.3 um access channel; the east SRAM faces west into
+a 6.5 um channel and stands flush with the east edge. The channels leave
+room for the hold buffers that the SRAM inputs need.
+
+A lane's west and east pins of one feedthrough bit stand on the same
+track, so the riser across a channel is straight. Partitions route M1 to
+M6 and the top M1 to M7; M7 runs north to south.
+
+9 Power grid
+============
+
+Partitions carry M1 and M2 rails, M5 straps north to south every 5.4 um
+and M6 straps east to west every 10.8 um, which are their supply pins.
+The top adds M7 straps, and M8 and M9 carry power only. Each rail has
+bumps at a 50 um pitch, and each bump feeds the M9 straps over its pad
+footprint. The static IR limit of 2.5% is shared as 0.5% inside a
+partition and 2.0% at the top, with 1.5 mW for each SRAM.
+
+10 Sizes
+========
+
+K is set to 4. The slice's synthesized size at K = 4 lies nearest the
+planned 126,000 cells. The table gives the counts of the project's
+synthesis flow at each K, with registers kept by policy.
+
+.. table:: Synthesized cells by level and K
+
+   =============  =======  =======  =======
+   Level          K = 3    K = 4    K = 5
+   =============  =======  =======  =======
+   nlc_lane       26,122   26,944   27,708
+   nlc_window     10,357   11,598   12,855
+   top logic      8,618    8,779    8,907
+   Slice          123,463  128,153  132,594
+   =============  =======  =======  =======
+
+The planned sizes are corrected to these counts: a lane is 27,000 cells
+rather than 24,000, the window partition 11,600 rather than 20,000, and
+the top's own logic 8,800 rather than 10,000. Placement adds buffers, tie
+cells and the inverters behind the scan flops' inverted outputs; the
+placed counts are in runs/.
+
+11 Partition port budgets
+=========================
+
+Every partition port is registered on the other side by a station in the
+adjacent channel, or by the east strip, or by the partition's own
+register. Budgets count from the mean clock arrival at the registers,
+which is also where the neighbouring slices' balanced clocks arrive.
+
+.. table:: Port budgets
+
+   ==============================================  ===========
+   Path                                            Budget (ps)
+   ==============================================  ===========
+   station side of a partition port                250
+   registered partition port, inside               704.6
+   lane feedthrough, input pin to output pin       454.6
+   window partition ``sym_`` inputs, outside       450
+   slice ``sym_`` inputs, outside                  390
+   slice ``llr_`` outputs, outside                 440
+   slice ``dec_`` inputs and output, outside       490
+   partition scan ports, ``func``                  600
+   partition scan ports, ``shift``                 5,000
+   ==============================================  ===========
+
+The registered inside share is 984.6 - 30 - 250 ps, and a feedthrough
+keeps 984.6 - 30 - 2 x 250 ps. The window's symbol budget is the slice's
+390 ps plus 60 ps for the pins across the west margin.
