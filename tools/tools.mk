@@ -25,3 +25,32 @@ layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SIGNOFF_MODE=func
   laypnr -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
   if grep -E '\[WARNING STA-0(349|36[0-9]|471)\]' $(3); then \
     echo "$(3): a constraint names nothing"; exit 1; fi
+
+# ================================================================
+# Equivalence
+# ================================================================
+
+# The placed netlist, scan chains stitched, against the RTL, with
+# scan_en held low and the scan outputs, which the RTL ties low, left
+# out of both. SRAMs and a level's hardened partitions are compared
+# at their pins. The fault target plants one wrong gate in a copy of
+# the netlist and passes only if the check then finds a difference.
+EQCHECK_WALL ?= 600
+
+# eqcheck_run LEVEL, OUT_DIR, EXTRA
+eqcheck_run = python3 tools/eqcheck.py $(1) \
+  --design $(or $(wildcard designs/$(1).json),design.json) \
+  --netlist $(BUILD)/$(1)/3_place.v \
+  --stages $(BUILD)/$(1)/synth/stages \
+  --registers $(BUILD)/$(1)/synth/registers.tsv \
+  --out $(2) --threads $(THREADS) --wall $(EQCHECK_WALL) \
+  $(foreach box,$(BLACKBOXES_$(1)),--blackbox $(box)) \
+  --hold scan_en=0 --drop scan_out $(3) $(RTL_$(1))
+
+eqcheck-%: place-%
+	@mkdir -p $(BUILD)/$*/eqcheck
+	$(call eqcheck_run,$*,$(BUILD)/$*/eqcheck,)
+
+eqcheck-fault-%: place-%
+	@mkdir -p $(BUILD)/$*/eqcheck_fault
+	$(call eqcheck_run,$*,$(BUILD)/$*/eqcheck_fault,--plant)
