@@ -167,3 +167,7 @@ xcheck:
 # The landing checks, as continuous integration runs them
 ci:
 	THREADS=$(THREADS) sh scripts/ci.sh
+
+# Floorplan and scan targets of a placed level
+check-floorplan-%: $(BUILD)/%/3_place.odb
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* openroad -exit -no_init scripts/check_floorplan.tcl

@@ -170,3 +170,16 @@ fix, and the test or run that shows the fix.
        (specification, section 4.5).
      - Testbench writes a coefficient in each cycle of an update and
        compares with the model.
+   * - R15
+     - With the measured netlists, the planned outline (lanes 68 x 108 um,
+       window 40 x 108 um) started the lane at 64% and the window at 46%,
+       against the specification's 54% and 58%. The lane's M4 and M6 also
+       carry about 1,000 feedthrough bits, so the lane had the least
+       routing room of any partition at the highest density.
+     - medium
+     - The partitions are resized from the measured cell area: lanes
+       78 x 112.32 um, window 30.144 x 112.32 um, slice 404.16 x 124.59 um,
+       still about 3:1 with 12 um channels (specification, section 8).
+     - Floorplan check in CI holds each partition's starting utilization
+       within three points of its target and every channel at 12 um or
+       less.

@@ -10,7 +10,7 @@ Plainview-NLC slice: integration
 1 Placement in the DSP
 ======================
 
-The slice is a hard block of 374 um by 120 um. It is placed with its long
+The slice is a hard block of 404.16 um by 124.59 um. It is placed with its long
 side east to west, between the carrier-recovery slice on the west and the
 decoder's link on the east. The north and south edges abut sibling slices
 and carry no pins, so 32 slices stack north to south without channels.

@@ -516,41 +516,60 @@ is given to the top tree builder as that pin's insertion delay.
 8 Floorplan
 ===========
 
-The outline is 374 um by 120 um, about 3:1 with the long side east to
-west. The partitions stand as full-height columns on a 12 um south
-channel, west to east in data-flow order, with 12 um channels between
-them. North and south edges carry no pins.
+The outline is 404.16 um by 124.59 um, about 3.2:1 with the long side east
+to west. The partitions stand as full-height columns, 112.32 um high, on a
+south channel, west to east in data-flow order, with 12 um channels
+between them. North and south edges carry no pins.
+
+The partition widths follow from the starting utilization of the
+specification (54% in the lanes, 58% in the window partition), measured
+as cell area over the core less the SRAMs, with the synthesized netlists.
+At the plan's first outline (lanes 68 x 108 um, window 40 x 108 um) the
+lane started at 64% and the window at 46%, since the lane came out 12%
+larger and the window 42% smaller than estimated. The partitions were
+therefore resized, and the slice kept its aspect ratio near 3:1 and its
+12 um channels.
+
+.. table:: Partition sizing
+
+   ==========  ===============  ===============  ===========  ===========
+   Partition   Cell area (um2)  SRAM area (um2)  Core (um)    Utilization
+   ==========  ===============  ===============  ===========  ===========
+   nlc_lane    3,925            1,083            78 x 109.9   54.0%
+   nlc_window  1,920            0                30.1 x 109.9  58.0%
+   ==========  ===============  ===============  ===========  ===========
 
 .. table:: Floorplan regions
 
-   ==============================  =========  ============  ==============
-   Region                          x (um)     Size (um)     Contents
-   ==============================  =========  ============  ==============
-   west margin                     0          2 x 108       symbol pins
-   u_window                        2.016      40 x 108      partition
-   c0                              42         12 x 108      station
-   u_lane0                         54         68 x 108      partition
-   c1                              122        12 x 108      station
-   u_lane1                         134.016    68 x 108      partition
-   c2                              202        12 x 108      station
-   u_lane2                         214.032    68 x 108      partition
-   c3                              282        12 x 108      station
-   u_lane3                         294        68 x 108      partition
-   c4 east strip                   362        12 x 108      output, link
-   south channel                   0          374 x 11.7    clock, reset,
-                                                            link stations
-   ==============================  =========  ============  ==============
+   ==============================  =========  ==============  ==============
+   Region                          x (um)     Size (um)       Contents
+   ==============================  =========  ==============  ==============
+   west margin                     0          2.016 x 112.3   symbol pins
+   u_window                        2.016      30.144 x 112.3  partition
+   c0                              32.16      12 x 112.3      station
+   u_lane0                         44.16      78 x 112.3      partition
+   c1                              122.16     12 x 112.3      station
+   u_lane1                         134.16     78 x 112.3      partition
+   c2                              212.16     12 x 112.3      station
+   u_lane2                         224.16     78 x 112.3      partition
+   c3                              302.16     12 x 112.3      station
+   u_lane3                         314.16     78 x 112.3      partition
+   c4 east strip                   392.16     12 x 112.3      output, link
+   south channel                   0          404.16 x 11.7   clock, reset,
+                                                              link stations
+   ==============================  =========  ==============  ==============
 
-Partition origins are the plan's positions rounded to the 48 nm pitch of
-M4 and M5, and the partitions stand at y = 11.712 um, the highest multiple
-of 192 nm that keeps them inside the core, so every partition pin falls
-on the slice's tracks. The south channel is therefore 11.7 um high.
+Every partition origin and width is a multiple of the 48 nm pitch of M4
+and M5, and the partitions stand at y = 11.712 um, a multiple of 192 nm,
+so every partition pin falls on the slice's M4, M5 and M6 tracks. The
+partition height is a whole number of rows. The south channel is
+therefore 11.7 um high.
 
 Each lane keeps its three SRAMs (16.72 x 21.6 um each) in one row flush
 with the north edge of its core. All SRAM pins lie on one M4 edge. The
 west SRAM is mirrored to face east and the middle one faces west, so
-that they share an 11.3 um access channel; the east SRAM faces west into
-a 6.5 um channel and stands flush with the east edge. The channels leave
+that they share a 17.0 um access channel; the east SRAM faces west into
+a 10.8 um channel and stands flush with the east edge. The channels leave
 room for the hold buffers that the SRAM inputs need.
 
 A lane's west and east pins of one feedthrough bit stand on the same

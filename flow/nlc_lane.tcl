@@ -9,7 +9,7 @@ source flow/partition.tcl
 # Floorplan
 # ================================================================
 
-set die_width  68.0
+set die_width  78.0
 set die_height $partition_height
 
 # ================================================================
@@ -21,13 +21,13 @@ set die_height $partition_height
 # east and the middle one west, so that they share the wider channel
 # between them; the east SRAM faces west into the narrow one and
 # stands flush with the east edge. The shared channel gets about two
-# thirds of the spare width, 67.986 - 3 x 16.72 = 17.83 um: 11.34
-# and 6.49 um.
+# thirds of the spare width, 77.986 - 3 x 16.72 = 27.83 um: 16.98
+# and 10.85 um.
 #
 #   edge  offset  orientation
 set sram_row {
   west   0.000  MY
-  west  28.060  R0
+  west  33.696  R0
   east   0.000  R0
 }
 

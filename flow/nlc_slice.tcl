@@ -22,10 +22,10 @@ foreach partition {nlc_lane nlc_window} {
 # west to east in data-flow order, with 12 um channels c0 to c3
 # between them and the 12 um east strip c4. As in the partitions,
 # the core leaves one row at the south edge.
-set die_width   374.0
-set die_height  120.0
+set die_width   404.160
+set die_height  124.590
 set core_bottom   0.270
-set core_top    119.880
+set core_top    124.470
 set max_layer   M7
 
 # ================================================================
@@ -34,17 +34,17 @@ set max_layer   M7
 
 # Each partition's origin lies on the 48 nm M4 and M5 pitch and the
 # 64 nm M6 pitch, so that its pins fall on the slice's tracks: x is
-# the plan's position rounded to 48 nm, and y is the highest multiple
+# a multiple of 48 nm, and y is the highest multiple
 # of 192 nm that keeps the partition inside the core, 11.712 um. No
 # copy is mirrored.
 #
 #   instance  x
 set partition_columns {
   u_window    2.016
-  u_lane0    54.000
-  u_lane1   134.016
-  u_lane2   214.032
-  u_lane3   294.000
+  u_lane0    44.160
+  u_lane1   134.160
+  u_lane2   224.160
+  u_lane3   314.160
 }
 set partition_y 11.712
 

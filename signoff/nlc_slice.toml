@@ -62,3 +62,9 @@ name    = "xcheck_flag_reset"
 patch   = "tests/faults/xcheck_flag_reset.patch"
 command = "sh tools/xcheck.sh build/xcheck_fault"
 says    = "XCHECK FAIL"
+
+[[fault]]
+name    = "floorplan_column_shift"
+patch   = "tests/faults/floorplan_column_shift.patch"
+command = "make check-floorplan-nlc_slice THREADS=2"
+says    = "FAIL channels"
