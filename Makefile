@@ -16,10 +16,14 @@ LEVELS     := $(PARTITIONS) nlc_slice
 
 help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | macros-LEVEL | pins-LEVEL | taps-LEVEL"
-	@echo "     pdn-LEVEL | place-LEVEL | picture-LEVEL | early-LEVEL | flow"
+	@echo "     pdn-LEVEL | place-LEVEL | cts-LEVEL | route-LEVEL | final-LEVEL"
+	@echo "     gds-LEVEL | abstract-LEVEL | picture-LEVEL | early-LEVEL | flow | layout"
 	@echo "LEVEL is one of $(LEVELS); THREADS=$(THREADS)"
 
 flow: $(foreach level,$(LEVELS),picture-$(level))
+
+# Every level to GDS, with the partitions' views
+layout: $(foreach level,$(LEVELS),gds-$(level)) $(foreach level,$(PARTITIONS),abstract-$(level))
 
 # ================================================================
 # Sources
@@ -34,7 +38,7 @@ RTL_nlc_slice  := $(RTL_COMMON) $(sort $(wildcard rtl/lane/*.sv rtl/window/*.sv 
 # The slice is built round its hardened partitions.
 BLACKBOXES_nlc_slice := nlc_lane nlc_window
 
-FLOW_COMMON := flow/stage.tcl flow/platform.tcl flow/tracks.tcl flow/partition.tcl
+FLOW_COMMON := flow/stage.tcl flow/platform.tcl flow/tracks.tcl flow/partition.tcl $(LAYOUT_HOOKS)
 
 # The slice places hardened partitions, not SRAMs, and has a grid of
 # its own up to M9.
@@ -44,6 +48,12 @@ SCRIPT_nlc_slice_pdn    := flow/slice_pdn.tcl
 
 # script STAGE, LEVEL
 script = $(or $(SCRIPT_$(2)_$(1)),flow/$(1).tcl)
+
+# The clock tree and routing stages repair setup at SS and hold at SS
+# and FF in one session.
+CORNERS_cts   := SS FF
+CORNERS_route := SS FF
+CORNERS_final := SS FF
 
 # ================================================================
 # Content stamps
@@ -90,7 +100,7 @@ $(BUILD)/%/$(2).sha256: $(3) FORCE
 	$$(call stamp,$$(filter-out FORCE,$$^) $$(call script,$(1),$$*) $(FLOW_COMMON) flow/$$*.tcl constraints/$$*.sdc tools/tools.mk)
 
 $(BUILD)/%/$(2).odb: $(BUILD)/%/$(2).sha256
-	$$(call layout,$$*,$$(call script,$(1),$$*),$(BUILD)/$$*/$(1).log)
+	$(if $(CORNERS_$(1)),CORNERS="$(CORNERS_$(1))") $$(call layout,$$*,$$(call script,$(1),$$*),$(BUILD)/$$*/$(1).log)
 
 $(1)-%: $(BUILD)/%/$(2).odb
 	@true
@@ -102,20 +112,56 @@ $(eval $(call layout_stage,pins,2_3_pins,$(BUILD)/%/2_2_macros.odb))
 $(eval $(call layout_stage,taps,2_4_taps,$(BUILD)/%/2_3_pins.odb))
 $(eval $(call layout_stage,pdn,2_5_pdn,$(BUILD)/%/2_4_taps.odb))
 $(eval $(call layout_stage,place,3_place,$(BUILD)/%/2_5_pdn.odb))
+$(eval $(call layout_stage,cts,4_cts,$(BUILD)/%/3_place.odb))
+$(eval $(call layout_stage,route,5_route,$(BUILD)/%/4_cts.odb))
+$(eval $(call layout_stage,final,6_final,$(BUILD)/%/5_route.odb))
+
+# ================================================================
+# GDS
+# ================================================================
+
+# The final DEF is merged with the cells' layouts, and the slice's
+# with the partitions' own GDS, by KLayout with the platform's layer
+# map. The SRAM has no layout and keeps its LEF pins.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+GDS_CELLS    := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+GDS_LEFS_nlc_slice    := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+GDS_LAYOUTS_nlc_slice := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).gds)
+
+define gds_rules
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/6_final.odb flow/gds.py $(GDS_LAYOUTS_$(1))
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd defpath=$(BUILD)/$(1)/final/$(1).def -rd out=$$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS) $(GDS_LEFS_$(1))" \
+	  -rd layouts="$(GDS_LAYOUTS_$(1)) $(GDS_CELLS)" -r flow/gds.py > $(BUILD)/$(1)/gds.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/gds.log; rm -f $$@; exit 1; }
+
+gds-$(1): $(BUILD)/$(1)/final/$(1).gds
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
 # ================================================================
 # Partition views
 # ================================================================
 
-# A partition's LEF and Liberty from its placed database. The views'
+# A partition's LEF and Liberty from its routed database. The views'
 # own hashes are the stamp that the slice's stages read.
-$(BUILD)/%/abstract.sha256: $(BUILD)/%/3_place.odb FORCE
+$(BUILD)/%/abstract.sha256: $(BUILD)/%/6_final.odb FORCE
 	$(call stamp,$(filter-out FORCE,$^) flow/abstract.tcl $(FLOW_COMMON) flow/$*.tcl constraints/$*.sdc tools/tools.mk)
 
 # Each corner's Liberty is written in a session of its own, since a
 # view written with several corners loaded takes the slow corner's
-# clock-to-output times.
+# clock-to-output times. The views' SDC leaves out the driving cells,
+# which the timing model would count into every input's arcs.
 $(BUILD)/%/views/views.done: $(BUILD)/%/abstract.sha256
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' constraints/$*.sdc > $(BUILD)/$*/views/$*.sdc
 	$(foreach corner,SS TT FF,CORNER=$(corner) $(call layout,$*,flow/abstract.tcl,$(BUILD)/$*/abstract_$(corner).log) && ) true
 	touch $@
 

@@ -1,20 +1,23 @@
 # ----------------------------------------------------------------
 # abstract.tcl
-# Placed partition views for the slice floorplan
+# Routed partition views for the slice
 # ----------------------------------------------------------------
 
 source flow/stage.tcl
-open_stage 3_place
 
-# These views stand in for the routed ones until the partitions are
-# routed: the LEF blocks every layer up to M6 over the whole die, and
-# the Liberty times the placed netlist with ideal clocks, at the one
-# corner that this session has read.
+# The views come from the routed database and its parasitics, at the
+# one corner that this session has read. Their constraints are the
+# level's own less the driving cells, which the timing model would
+# otherwise count into every arc from an input.
 set views $build_dir/views
-file mkdir $views
+set ::clock_tree_built 1
 
-estimate_parasitics -placement
+read_db   $build_dir/6_final.odb
+read_sdc  $views/$level.sdc
+read_spef $build_dir/final/$level.spef
 
+# The LEF blocks every layer up to M6 over the whole die and keeps
+# the M6 supply straps as pins.
 set suffix [string tolower $corner]
 write_abstract_lef -bloat_occupied_layers $views/$level.lef
 write_timing_model -library_name ${level}_$suffix $views/${level}_$suffix.lib

@@ -10,8 +10,8 @@ source flow/partition.tcl
 # ================================================================
 
 foreach partition {nlc_lane nlc_window} {
-  read_lef     build/$partition/views/$partition.lef
-  read_liberty build/$partition/views/${partition}_ss.lib
+  read_lef            build/$partition/views/$partition.lef
+  read_liberty_corner build/$partition/views/${partition}_%c.lib
 }
 
 # ================================================================
@@ -89,3 +89,41 @@ set macro_halo        {0.5 0.5}
 set place_density     0.60
 set async_inputs      {rst_n}
 set sram_row          {}
+
+# One scan chain for each channel c0 to c3 and one for the east strip,
+# cut at the lanes' centres, so that no chain crosses a partition. The
+# south channel's flops join the chain of the nearest channel.
+set scan_cuts         {u_lane0 u_lane1 u_lane2 u_lane3}
+
+# ================================================================
+# Clock tree and repair
+# ================================================================
+
+# Station and east-strip flops sit at 500 ps from the slice's clock
+# pin at SS. The tree builder balances the partitions' clock pins by
+# the 200 ps of their own trees, which their timing models state, so
+# the partition pins come in near 300 ps.
+set clock_latency_target 500.0
+set clock_max_skew        40.0
+set clock_sink_slew       60.0
+set clock_pad_cell       BUFx4_ASAP7_75t_L
+set setup_margin          10.0
+set hold_margin           10.0
+
+# ================================================================
+# Routing
+# ================================================================
+
+# The slice routes in its channels and across the partitions on M7
+# alone, which runs north to south. M2 keeps room for the pins of
+# the dense station rows.
+#
+#   layer  adjustment
+set route_adjustments {
+  M2     0.40
+  M3     0.25
+  M4     0.25
+  M5     0.25
+  M6     0.25
+  M7     0.25
+}

@@ -43,3 +43,4 @@ set tap_distance      25.0
 set macro_halo        {1.0 1.08}
 set place_density     0.62
 set async_inputs      {}
+set scan_cuts         {}

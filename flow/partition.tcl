@@ -53,3 +53,38 @@ set edge_groups {
   soft   M4    42.200   58.400  {soft}
   rb     M4    59.000   83.000  {rb}
 }
+
+# ================================================================
+# Clock tree and repair
+# ================================================================
+
+# Each partition adds 200 ps from its clock pin at SS, within 25 ps
+# either way, so its own skew stays under 40 ps. Sign-off holds clock
+# pins to 60 ps of slew at the typical corner. The hold margin covers
+# the 4 to 6 ps by which hold reads worse in flat timing of the slice.
+set clock_latency_target 200.0
+set clock_max_skew        40.0
+set clock_sink_slew       60.0
+set clock_pad_cell       BUFx4_ASAP7_75t_L
+set setup_margin          10.0
+set hold_margin           10.0
+
+# ================================================================
+# Routing
+# ================================================================
+
+# Capacity held back from global routing, by layer. M2 keeps room
+# for the pins of the cells below it. M4 and M6 carry the bus
+# feedthroughs, long straight wires with few vias, so they keep
+# little; with the stock 0.25 there, the horizontal layers
+# overflowed by 130 tracks beside the SRAM channels. The vertical
+# layers M3 and M5 stay under 40% used and keep the stock 0.25.
+#
+#   layer  adjustment
+set route_adjustments {
+  M2     0.40
+  M3     0.25
+  M4     0.05
+  M5     0.25
+  M6     0.05
+}

@@ -23,9 +23,10 @@ global_placement -density $place_density
 # The level's own chains start at the scan_in ports that reach no
 # cell yet; a partition's chains come stitched in its own netlist.
 # The scan flops are cut into as many strips from west to east as
-# there are chains, with equal counts. A chain runs north through the
-# west half of its strip and back south through the east half. SDFH
-# has only QN, so every flop inverts the shifted data.
+# there are chains, with equal counts, or at the centres of the
+# instances that the level names in scan_cuts. A chain runs north
+# through the west half of its strip and back south through the east
+# half. SDFH has only QN, so every flop inverts the shifted data.
 set flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL"} {
@@ -47,15 +48,44 @@ set chains [llength $chain_ports]
 if {$chains == 0} {
   error "scan: no free scan_in port for [llength $flops] flops"
 }
+set flops  [lsort -integer -index 1 $flops]
 set length [expr {int(ceil(double([llength $flops]) / $chains))}]
-if {$length > 1000} {
-  error "scan: [llength $flops] flops in $chains chains is $length a chain, over 1000"
+set strips {}
+for {set strip_index 0} {$strip_index < $chains} {incr strip_index} {
+  lappend strips [lrange $flops [expr {$strip_index * $length}] [expr {($strip_index + 1) * $length - 1}]]
 }
 
-set flops [lsort -integer -index 1 $flops]
+# At the slice, a chain that crossed a partition would pull station
+# flops into the next channel and route over the partition.
+if {[llength $scan_cuts]} {
+  if {[llength $scan_cuts] != $chains - 1} {
+    error "scan: [llength $scan_cuts] cuts for $chains chains"
+  }
+  set edges {}
+  foreach name $scan_cuts {
+    set box [[$block findInst $name] getBBox]
+    lappend edges [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  set edges  [lsort -integer $edges]
+  set strips [lrepeat $chains {}]
+  foreach flop $flops {
+    set strip_index 0
+    while {$strip_index < $chains - 1 && [lindex $flop 1] >= [lindex $edges $strip_index]} {
+      incr strip_index
+    }
+    lset strips $strip_index [concat [lindex $strips $strip_index] [list $flop]]
+  }
+}
+
+foreach strip $strips {
+  if {[llength $strip] > 1000} {
+    error "scan: a chain of [llength $strip] flops, over 1000"
+  }
+}
+
 for {set strip_index 0} {$strip_index < $chains} {incr strip_index} {
   set k      [lindex $chain_ports $strip_index]
-  set strip  [lrange $flops [expr {$strip_index * $length}] [expr {($strip_index + 1) * $length - 1}]]
+  set strip  [lindex $strips $strip_index]
   set half   [expr {[llength $strip] / 2}]
   set north  [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
   set south  [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
