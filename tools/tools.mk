@@ -20,9 +20,13 @@ synthesize = SIGNOFF_MODE=func gatesyn tools/synth.tcl $(1) $(2) $(3) $(THREADS)
 # STA-0360 to STA-0369, STA-0471), so the log is searched and such a
 # warning fails the stage.
 #
+# Options of laypnr's own that the stages take, such as the tree
+# builder's skew bound, are set in the hooks file.
+LAYOUT_HOOKS := tools/pnr_hooks.tcl
+
 # layout LEVEL, SCRIPT, LOG
 layout = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) SIGNOFF_MODE=func \
-  laypnr -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -exit $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; \
   if grep -E '\[WARNING STA-0(349|36[0-9]|471)\]' $(3); then \
     echo "$(3): a constraint names nothing"; exit 1; fi
 
