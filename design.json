@@ -51,7 +51,14 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset +seed=2",
+      "+test=realign +seed=3",
+      "+test=gaps +seed=4",
+      "+test=link +seed=5",
+      "+test=stale +seed=6",
+      "+test=config +seed=7",
+      "+test=cancel +seed=8"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,0 +1,969 @@
+// ----------------------------------------------------------------
+// nlc_slice_tb.sv
+// Self-checking top-level testbench of the slice
+// ----------------------------------------------------------------
+
+module nlc_slice_tb;
+
+  import nlc_pkg::*;
+  import nlc_model_pkg::*;
+  import nlc_bench_pkg::*;
+
+  // ----------------------------------------------------------------
+  // Device under test
+  // ----------------------------------------------------------------
+
+  logic                    clk;
+  logic                    rst_n;
+  logic                    sym_valid;
+  logic [GROUP_W-1:0]      sym_data;
+  logic                    llr_valid;
+  logic                    llr_mark;
+  logic [4*LLR_SYM_W-1:0]  llr_data;
+  logic                    dec_valid;
+  logic [31:0]             dec_data;
+  logic                    dec_ready;
+  logic                    scan_en;
+  logic [SLICE_CHAINS-1:0] scan_in;
+  logic [SLICE_CHAINS-1:0] scan_out;
+
+  nlc_slice dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .sym_valid (sym_valid),
+    .sym_data  (sym_data),
+    .llr_valid (llr_valid),
+    .llr_mark  (llr_mark),
+    .llr_data  (llr_data),
+    .dec_valid (dec_valid),
+    .dec_data  (dec_data),
+    .dec_ready (dec_ready),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // ----------------------------------------------------------------
+  // Bench state
+  // ----------------------------------------------------------------
+
+  string            test_name;
+  int               seed;
+  real              period_ns;
+  nlc_random        rng;
+  nlc_model         model;
+  nlc_decoder_agent agent;
+
+  longint           edge_n;
+  int               errors;
+  int               mismatches;
+  int               scenario_misses;
+  int               compared_ready;
+  int               compared_valid;
+  int               compared_data;
+
+  // Symbol source
+  bit               sym_on;
+  int               gap_percent;
+  int               gap_burst;
+  int               gap_left;
+  int               amplitude;
+  int               noise;
+  int               random_percent;
+
+  // Link source
+  logic [31:0]      directed_word[$];
+  longint           directed_at[$];
+  int               directed_label[$];
+  int               directed_result[int];
+  bit               offer_directed;
+  int               offer_label;
+  bit               ready_seen;
+  longint           quiet_from[$];
+  longint           quiet_to[$];
+
+  // Reset episodes as driven on rst_n
+  bit               rst_seen;
+  longint           reset_low;
+  longint           reset_high;
+  int               first_word_checks;
+
+  // Port latency, by the order of valid groups since reset
+  longint           latency_queue[$];
+  int               latency_number[$];
+  int               input_number;
+  int               latency_min;
+  int               latency_max;
+  int               latency_groups;
+
+  // ----------------------------------------------------------------
+  // Clock and watchdog
+  // ----------------------------------------------------------------
+
+  task automatic start_clock();
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.9846;
+    fork
+      forever #(period_ns * 0.5ns) clk = ~clk;
+    join_none
+  endtask
+
+  task automatic watchdog(longint cycles);
+    fork
+      begin
+        #(period_ns * real'(cycles) * 1ns);
+        $display("BENCH FAIL watchdog after %0d cycles in test %s", cycles, test_name);
+        $error("watchdog expired");
+        $finish;
+      end
+    join_none
+  endtask
+
+  // ----------------------------------------------------------------
+  // Errors
+  // ----------------------------------------------------------------
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("ERROR edge %0d: %s", edge_n, text);
+  endfunction
+
+  function automatic void require(bit condition, string text);
+    if (!condition) fail({"requirement not met: ", text});
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Scoreboard
+  // ----------------------------------------------------------------
+
+  function automatic void mismatch(string port, logic [191:0] expected, logic [191:0] seen);
+    mismatches++;
+    if (mismatches <= 20)
+      fail($sformatf("%s expected %0h seen %0h", port, expected, seen));
+  endfunction
+
+  function automatic void compare_llrs();
+    mismatches++;
+    if (mismatches > 20) begin
+      errors++;
+      return;
+    end
+    for (int symbol = 0; symbol < 4; symbol++) begin
+      for (int b = 0; b < 8; b++) begin
+        logic [5:0] expected;
+        logic [5:0] seen;
+        expected = model.llr_data[48 * symbol + 6 * b +: 6];
+        seen     = llr_data[48 * symbol + 6 * b +: 6];
+        if (expected !== seen)
+          fail($sformatf("llr_data symbol %0d LLR %0d expected %0d seen %0d (group sampled at edge %0d)",
+                         symbol, b, $signed(expected), $signed(seen), edge_n - OUTPUT_LAUNCH));
+      end
+    end
+  endfunction
+
+  function automatic void compare_outputs();
+    compared_valid += int'(model.valid_known);
+    compared_ready += int'(model.ready_known);
+    compared_data  += int'(model.data_known);
+    if (model.valid_known) begin
+      if (llr_valid !== model.llr_valid) mismatch("llr_valid", 192'(model.llr_valid), 192'(llr_valid));
+      if (llr_mark !== model.llr_mark) mismatch("llr_mark", 192'(model.llr_mark), 192'(llr_mark));
+    end
+    if (model.ready_known && dec_ready !== model.dec_ready)
+      mismatch("dec_ready", 192'(model.dec_ready), 192'(dec_ready));
+    if (model.data_known && llr_data !== model.llr_data) compare_llrs();
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Port monitors
+  // ----------------------------------------------------------------
+
+  function automatic bit partition_in_reset(longint at);
+    if (!rst_seen) return 0;
+    if (at < reset_low + RESET_CLEAR) return 0;
+    return reset_high < reset_low || at <= reset_high + RESET_CLEAR - 1;
+  endfunction
+
+  function automatic void track_reset(bit sampled, bit handshake);
+    if (!sampled && (!rst_seen || reset_high > reset_low)) begin
+      rst_seen  = 1;
+      reset_low = edge_n;
+    end
+    if (sampled && rst_seen && reset_high < reset_low) reset_high = edge_n;
+
+    // No handshake from the first edge that clears the FIFO until reset ends
+    if (rst_seen && handshake && edge_n >= reset_low + RESET_CLEAR &&
+        (reset_high < reset_low || edge_n <= reset_high + RESET_CLEAR))
+      fail("a link word completed its handshake while the FIFO was in reset");
+
+    // The first edge that dec_ready allows after reset
+    if (rst_seen && reset_high > reset_low && edge_n == reset_high + RESET_CLEAR + 1 && dec_valid) begin
+      first_word_checks++;
+      if (!handshake) fail("the word offered in the first cycle after reset was not taken");
+    end
+  endfunction
+
+  function automatic void latency_input(bit valid);
+    if (rst_seen && edge_n == reset_low + RESET_CLEAR) begin
+      latency_queue.delete();
+      latency_number.delete();
+      input_number = 0;
+    end
+    if (valid && !partition_in_reset(edge_n)) begin
+      latency_queue.push_back(edge_n);
+      latency_number.push_back(input_number);
+      input_number++;
+    end
+  endfunction
+
+  function automatic void latency_output();
+    int latency;
+    if (llr_valid !== 1'b1) return;
+    if (latency_queue.size() == 0) begin
+      fail("llr_valid without a matching input group");
+      return;
+    end
+    latency = int'(edge_n - latency_queue.pop_front());
+    if (llr_mark !== (latency_number.pop_front() % (1 << 20) == 0))
+      fail("llr_mark not on the first valid group after reset");
+    latency_groups++;
+    if (latency < latency_min) latency_min = latency;
+    if (latency > latency_max) latency_max = latency;
+    if (latency != OUTPUT_LAUNCH) fail($sformatf("group latency %0d cycles", latency));
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Stimulus
+  // ----------------------------------------------------------------
+
+  function automatic logic [GROUP_W-1:0] make_group();
+    logic [GROUP_W-1:0] group;
+    for (int comp = 0; comp < 16; comp++) begin
+      int value;
+      if (rng.chance(random_percent)) begin
+        value = rng.range(-128, 127);
+      end else begin
+        value = (2 * rng.range(0, 3) - 3) * amplitude + rng.range(-noise, noise);
+        if (value > 127) value = 127;
+        if (value < -128) value = -128;
+      end
+      group[8 * comp +: 8] = 8'(value);
+    end
+    return group;
+  endfunction
+
+  function automatic void drive_symbols();
+    bit valid;
+    valid = 1;
+    if (gap_left > 0) begin
+      gap_left--;
+      valid = 0;
+    end else if (rng.chance(gap_percent)) begin
+      gap_left = rng.range(0, gap_burst);
+      valid = 0;
+    end
+    sym_valid = sym_on && valid;
+    sym_data  = make_group();
+  endfunction
+
+  function automatic bit agent_held(longint at);
+    while (quiet_to.size() > 0 && quiet_to[0] < edge_n) begin
+      void'(quiet_from.pop_front());
+      void'(quiet_to.pop_front());
+    end
+    foreach (quiet_to[i]) if (at >= quiet_from[i] && at <= quiet_to[i]) return 1;
+    return 0;
+  endfunction
+
+  function automatic void drive_link(bit handshake);
+    longint next_edge;
+    next_edge = edge_n + 1;
+    if (handshake) begin
+      if (offer_directed && offer_label >= 0) directed_result[offer_label] = model.last_word;
+      dec_valid = 0;
+      offer_directed = 0;
+    end
+    if (dec_valid) return;
+    if (directed_word.size() > 0 && directed_at[0] <= next_edge) begin
+      dec_valid      = 1;
+      dec_data       = directed_word.pop_front();
+      offer_label    = directed_label.pop_front();
+      offer_directed = 1;
+      void'(directed_at.pop_front());
+    end else if (agent.ready(next_edge) && !agent_held(next_edge)) begin
+      dec_valid = 1;
+      dec_data  = agent.take();
+    end else begin
+      dec_data  = 32'(rng.next());
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
+  // One clock edge
+  // ----------------------------------------------------------------
+
+  task automatic tick();
+    bit handshake;
+    @(posedge clk);
+    edge_n++;
+    handshake = dec_valid && ready_seen;
+    model.step(rst_n, sym_valid, sym_data, dec_valid, dec_data);
+    track_reset(rst_n, handshake);
+    latency_input(sym_valid);
+    @(negedge clk);
+    compare_outputs();
+    latency_output();
+    agent.observe(edge_n, llr_valid, llr_mark, llr_data);
+    drive_link(handshake);
+    ready_seen = dec_ready;
+    drive_symbols();
+  endtask
+
+  task automatic run(longint cycles);
+    repeat (cycles) tick();
+  endtask
+
+  task automatic run_until(longint at);
+    while (edge_n < at) tick();
+  endtask
+
+  // ----------------------------------------------------------------
+  // Sequences
+  // ----------------------------------------------------------------
+
+  // rst_n is sampled low at exactly `cycles` edges
+  task automatic reset_slice(int cycles);
+    rst_n = 0;
+    run(cycles);
+    rst_n = 1;
+  endtask
+
+  function automatic void offer(logic [31:0] word, longint at, int label = -1);
+    int place;
+    place = directed_at.size();
+    while (place > 0 && directed_at[place - 1] > at) place--;
+    directed_word.insert(place, word);
+    directed_at.insert(place, at);
+    directed_label.insert(place, label);
+  endfunction
+
+  function automatic void write_config(logic [5:0] address, logic [23:0] data, longint at = 0);
+    offer({2'b01, address, data}, at);
+  endfunction
+
+  function automatic logic [23:0] coef_data(int ci, int cq);
+    return {4'h0, 10'(cq), 10'(ci)};
+  endfunction
+
+  function automatic logic [23:0] lms_data(bit enable, int step);
+    return {11'h0, 5'(step), 7'h0, enable};
+  endfunction
+
+  function automatic void random_coefficients(int size);
+    for (int c = 0; c < K; c++)
+      write_config(6'(c), coef_data(rng.range(-size, size), rng.range(-size, size)));
+  endfunction
+
+  task automatic power_up(int reset_cycles);
+    rst_n      = 0;
+    ready_seen = 0;
+    run(reset_cycles);
+    rst_n = 1;
+    run(4);
+  endtask
+
+  task automatic wait_links_drained();
+    while (directed_word.size() > 0 || dec_valid) tick();
+  endtask
+
+  // Decoder words are held back from `from` to `to`
+  function automatic void hold_agent(longint from, longint to);
+    int place;
+    place = quiet_to.size();
+    while (place > 0 && quiet_to[place - 1] > to) place--;
+    quiet_from.insert(place, from);
+    quiet_to.insert(place, to);
+  endfunction
+
+  // Offer a decision so that its readback reaches the window partition at
+  // edge `arrive`. Decoder words are held back before it, so that the FIFO
+  // is empty and the decision spacing is met when it is offered.
+  function automatic void decision_at(longint arrive, logic [31:0] word, int label);
+    longint at;
+    at = arrive - READBACK_ARRIVE - 1;
+    if (at - 24 < edge_n + 2) fail("directed decision scheduled too late");
+    hold_agent(at - 24, at + 1);
+    offer(word, at, label);
+  endfunction
+
+  function automatic bit recent_word(int age_low, int age_high, bit opposite_decision,
+                                     output logic [31:0] word);
+    nlc_sample_t sample;
+    logic [7:0] decision;
+    if (!agent.pick(edge_n, age_low, age_high, sample)) return 0;
+    decision = opposite_decision ? nlc_decoder_agent::opposite(sample.sliced) : sample.sliced;
+    word = nlc_decoder_agent::decision_word(sample.lane, sample.tag, decision);
+    return 1;
+  endfunction
+
+  function automatic int labelled(int label);
+    if (!directed_result.exists(label) || directed_result[label] < 0) begin
+      scenario_misses++;
+      fail($sformatf("directed word %0d was not taken as planned", label));
+      return -1;
+    end
+    return directed_result[label];
+  endfunction
+
+  function automatic void expect_outcome(int label, nlc_outcome_e outcome, longint arrive);
+    int index;
+    index = labelled(label);
+    if (index < 0) return;
+    if (model.words[index].apply_edge != arrive || model.words[index].outcome != outcome) begin
+      scenario_misses++;
+      fail($sformatf("directed word %0d: readback at %0d with outcome %s, planned %0d with %s",
+                     label, model.words[index].apply_edge, model.words[index].outcome.name(),
+                     arrive, outcome.name()));
+    end
+  endfunction
+
+  // ----------------------------------------------------------------
+  // Test: sustained workload
+  // ----------------------------------------------------------------
+
+  task automatic test_workload();
+    longint window;
+    int     groups;
+    real    start_ns;
+    real    elapsed_ns;
+    real    gbaud;
+
+    watchdog(8000);
+    agent.delay_low  = 40;
+    agent.delay_high = 1900;
+    power_up(20);
+    random_coefficients(24);
+    write_config(ADDRESS_LMS, lms_data(1, 1));
+    run(2100);
+
+    window   = 1500;
+    groups   = 0;
+    start_ns = $realtime / 1ns;
+    for (longint i = 0; i < window; i++) begin
+      tick();
+      if (llr_valid === 1'b1) groups++;
+    end
+    elapsed_ns = $realtime / 1ns - start_ns;
+    gbaud = 4.0 * real'(groups) / elapsed_ns;
+
+    $display("FIGURE gbaud %0.4f", gbaud);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
+    require(groups == window, "an LLR group in every cycle of the measurement window");
+    require(model.stat_committed > 0, "LMS updates committed");
+    require(model.stat_coef_moves > 0, "LMS updates moved a coefficient");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Test: reset alone in mid-traffic
+  // ----------------------------------------------------------------
+
+  // Keeps dec_valid high across the reset with threshold writes, so that
+  // a held word completes at the first edge that dec_ready allows.
+  task automatic reset_in_traffic();
+    for (int i = 0; i < 12; i++) write_config(ADDRESS_THRESHOLD, 24'(rng.range(20, 100)), edge_n + 1);
+    run(rng.range(0, 3));
+    reset_slice(16);
+    run(40);
+  endtask
+
+  // Shortest word pattern that fills the FIFO from empty under the
+  // dispatch and backlog rules (D decision, C configuration). Decisions
+  // stall the head word, so the configuration words behind them pile up.
+  task automatic fill_fifo(int extra);
+    string pattern;
+    pattern = "DDDDDCCCCDDCCCCDCC";
+    hold_agent(edge_n, edge_n + 40);
+    for (int i = 0; i < 40; i++) begin
+      if (model.fifo_words() == 0 && !dec_valid && edge_n - model.decision_launch() >= DECISION_GAP) break;
+      tick();
+    end
+    hold_agent(edge_n, edge_n + pattern.len() + extra + 10);
+    for (int i = 0; i < pattern.len() + extra; i++) begin
+      nlc_sample_t sample;
+      if (i < pattern.len() && pattern[i] == "D" && agent.pick(edge_n, 10, 1000, sample))
+        offer(nlc_decoder_agent::decision_word(sample.lane, sample.tag, sample.sliced), 0);
+      else
+        write_config(ADDRESS_NOISE, 24'(rng.range(1000, 5000)));
+    end
+  endtask
+
+  task automatic test_reset();
+    int launched;
+    int written;
+    longint first_launch;
+
+    watchdog(8000);
+    agent.delay_low  = 20;
+    agent.delay_high = 200;
+    power_up(16);
+    random_coefficients(40);
+    write_config(ADDRESS_LMS, lms_data(1, 1));
+
+    // Reset with the link FIFO full
+    run(300);
+    fill_fifo(6);
+    for (int i = 0; i < 40 && model.fifo_words() < FIFO_WORDS - 1; i++) tick();
+    require(model.fifo_words() >= FIFO_WORDS - 1, "link FIFO nearly full before a reset");
+    reset_in_traffic();
+    wait_links_drained();
+
+    // Reset within seven edges of a noise variance write, so that an
+    // uncleared division would complete after the reset
+    offer({2'b01, ADDRESS_NOISE, 24'd700}, 0, 1);
+    for (int i = 0; i < 40 && !(directed_result.exists(1) && model.words[directed_result[1]].launch_edge >= 0); i++)
+      tick();
+    reset_in_traffic();
+    written = labelled(1);
+    require(written >= 0 && model.words[written].apply_edge >= 0 &&
+            model.words[written].apply_edge + DIVIDE_EDGES > reset_high + RESET_CLEAR - 1,
+            "a division still running at the end of a reset");
+
+    // Reset at a random point
+    random_coefficients(30);
+    write_config(ADDRESS_NOISE, 24'd1500);
+    run(rng.range(50, 400));
+    reset_in_traffic();
+
+    // Reset while an accepted update is in the LMS engine
+    random_coefficients(40);
+    write_config(ADDRESS_LMS, lms_data(1, 1));
+    run(2150);
+    launched = -1;
+    first_launch = model.decision_launch();
+    while (model.decision_launch() == first_launch) tick();
+    for (int i = model.words.size() - 1; i >= 0; i--)
+      if (model.words[i].kind == 0 && model.words[i].launch_edge == edge_n) launched = i;
+    run(2);
+    reset_in_traffic();
+    require(launched >= 0 && model.words[launched].outcome == WORD_LOST_RESET,
+            "reset cleared an accepted LMS update before its commit");
+    run(100);
+
+    require(model.stat_resets == 5, "power-up reset and four resets in traffic");
+    require(first_word_checks == 5, "a word offered at the first edge after every reset");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Test: realignment on llr_mark after a reset of the slice alone
+  // ----------------------------------------------------------------
+
+  // Any count offset leaves a decoder that did not realign with stale
+  // readbacks only, because the entry at its address was written by a
+  // group 2,048 or more below the number it assumes.
+  task automatic test_realign();
+    watchdog(8000);
+    agent.delay_low  = 20;
+    agent.delay_high = 300;
+    power_up(16);
+    random_coefficients(30);
+    write_config(ADDRESS_LMS, lms_data(1, 1));
+    run(400);
+
+    // The decoder keeps running and is not told about the reset
+    reset_slice(16 + rng.range(0, 20));
+    random_coefficients(30);
+    write_config(ADDRESS_LMS, lms_data(1, 1));
+    run(2500);
+    require(agent.marks == 2, "llr_mark once after power-up and once after the reset");
+    require(model.epoch_nonstale > 0, "non-stale readbacks after the reset");
+    require(model.epoch_committed > 0, "LMS updates resumed after the reset");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Test: gaps on sym_valid
+  // ----------------------------------------------------------------
+
+  task automatic test_gaps();
+    watchdog(8000);
+    gap_percent      = 4;
+    gap_burst        = 6;
+    agent.delay_low  = 20;
+    agent.delay_high = 300;
+    power_up(16);
+    random_coefficients(30);
+    write_config(ADDRESS_LMS, lms_data(1, 1));
+    run(800);
+
+    // Long gap, then single valid groups between gaps
+    sym_on = 0;
+    run(40);
+    sym_on = 1;
+    run(400);
+    gap_percent = 30;
+    gap_burst   = 1;
+    run(400);
+    gap_percent = 4;
+    gap_burst   = 6;
+    run(1300);
+
+    require(model.stat_notrain > 0, "readbacks skipped for their no-train bit");
+    require(model.stat_committed > 0, "LMS updates between the gaps");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Test: back-pressure and bursts on the decision link
+  // ----------------------------------------------------------------
+
+  task automatic link_burst(int length);
+    for (int i = 0; i < length; i++) begin
+      int choice;
+      nlc_sample_t sample;
+      choice = rng.range(0, 9);
+      if (choice < 4 && agent.pick(edge_n, 10, 1500, sample)) begin
+        offer(nlc_decoder_agent::decision_word(sample.lane, sample.tag, sample.sliced), 0);
+      end else if (choice == 4) begin
+        offer({2'(rng.range(2, 3)), 30'(rng.next())}, 0);
+      end else if (choice == 5) begin
+        write_config(rng.chance(50) ? 6'(rng.range(K, 15)) : 6'(rng.range(19, 63)), 24'(rng.next()));
+      end else if (choice == 6) begin
+        write_config(ADDRESS_NOISE, 24'(rng.range(0, 65535)));
+      end else if (choice == 7) begin
+        write_config(ADDRESS_LMS, lms_data(1, rng.range(0, 4)));
+      end else begin
+        write_config(ADDRESS_THRESHOLD, 24'(rng.range(0, 127)));
+      end
+    end
+  endtask
+
+  task automatic test_link();
+    watchdog(8000);
+    agent.delay_low  = 10;
+    agent.delay_high = 120;
+    power_up(16);
+    random_coefficients(30);
+    write_config(ADDRESS_LMS, lms_data(1, 1));
+    run(150);
+
+    // Bursts of every word type under continuous decisions
+    for (int burst = 0; burst < 10; burst++) begin
+      link_burst(rng.range(8, 30));
+      run(rng.range(10, 60));
+    end
+
+    // Decisions held back by the decoder, then released at once
+    for (int burst = 0; burst < 3; burst++) begin
+      longint held_until;
+      held_until = edge_n + rng.range(20, 80);
+      hold_agent(edge_n, held_until);
+      run_until(held_until + 40);
+    end
+
+    // Full FIFO
+    for (int burst = 0; burst < 3; burst++) begin
+      fill_fifo(rng.range(2, 20));
+      run(rng.range(40, 80));
+    end
+
+    // Configuration bursts under continuous decisions
+    for (int burst = 0; burst < 6; burst++) begin
+      for (int i = 0; i < 10; i++) write_config(ADDRESS_THRESHOLD, 24'(rng.range(30, 90)));
+      run(rng.range(10, 60));
+    end
+    run(100);
+
+    require(model.stat_backlog_drops > 0, "decisions dropped for the backlog rule");
+    require(model.stat_ready_low > 0, "dec_ready low for a full FIFO");
+    require(model.stat_reserved_drops > 0, "reserved words dropped");
+    require(model.stat_unmapped_writes > 0, "writes to unmapped addresses");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Test: stale and late decisions
+  // ----------------------------------------------------------------
+
+  // Decision for a group seen about 1,950 edges ago, timed so that its
+  // SRAM read falls `offset` edges after the edge at which the group
+  // 2,048 later writes the same address. With continuous groups that
+  // write is at (seen - 25) + 2048 + 20 + lane.
+  task automatic overwrite_race(int offset, int label);
+    nlc_sample_t sample;
+    longint write_edge;
+    longint read_edge;
+    if (!agent.pick(edge_n, 1900, 1990, sample)) begin
+      fail("no group for the overwrite race");
+      return;
+    end
+    write_edge = sample.seen - OUTPUT_LAUNCH + 2048 + ENTRY_WRITE + sample.lane;
+    read_edge  = write_edge + offset;
+    decision_at(read_edge - SRAM_READ + sample.lane + READBACK_ARRIVE,
+                nlc_decoder_agent::decision_word(sample.lane, sample.tag,
+                                                 nlc_decoder_agent::opposite(sample.sliced)),
+                label);
+  endtask
+
+  task automatic test_stale();
+    int index;
+    watchdog(8000);
+    agent.delay_low  = 1975;
+    agent.delay_high = 2070;
+    power_up(16);
+    random_coefficients(20);
+    write_config(ADDRESS_LMS, lms_data(1, 0));
+    run(2060);
+
+    // Reads one edge before, at and one edge after the overwrite
+    for (int i = 0; i < 6; i++) begin
+      overwrite_race(i % 3 - 1, i);
+      run(120);
+    end
+    run(150);
+    for (int i = 0; i < 6; i++) begin
+      index = labelled(i);
+      if (index < 0) continue;
+      if (model.words[index].same_addr_write != (i % 3 == 1))
+        fail($sformatf("overwrite race %0d read at edge %0d, same-edge write %0d", i,
+                       model.words[index].read_edge, model.words[index].same_addr_write));
+      if (model.words[index].stale != (i % 3 == 2))
+        fail($sformatf("overwrite race %0d stale %0d", i, model.words[index].stale));
+    end
+
+    require(model.stat_stale > 0, "stale readbacks");
+    require(model.stat_committed > 0, "late but not stale readbacks used");
+    require(model.stat_same_addr_reads >= 2, "reads at the edge that writes the same entry");
+    require(model.stat_same_edge_reads > model.stat_same_addr_reads, "reads at the edge of another entry's write");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Test: configuration in mid-traffic
+  // ----------------------------------------------------------------
+
+  task automatic lms_disable_case(int offset, int label);
+    logic [31:0] word;
+    longint arrive;
+    if (!recent_word(20, 1000, 1, word)) begin
+      fail("no group for the disable case");
+      return;
+    end
+    arrive = edge_n + 40;
+    decision_at(arrive, word, label);
+    hold_agent(arrive - READBACK_ARRIVE, arrive + offset - CONFIG_APPLY);
+    write_config(ADDRESS_LMS, lms_data(0, 0), arrive + offset - CONFIG_APPLY - 1);
+    write_config(ADDRESS_LMS, lms_data(1, 0), arrive + 20);
+    run_until(arrive + 30);
+    expect_outcome(label, offset <= COMMIT_DELAY ? WORD_CANCELLED : WORD_COMMITTED, arrive);
+  endtask
+
+  task automatic test_config();
+    watchdog(8000);
+    agent.delay_low  = 20;
+    agent.delay_high = 300;
+    power_up(16);
+    random_coefficients(20);
+    write_config(ADDRESS_LMS, lms_data(1, 0));
+    run(200);
+
+    // Thresholds and coefficients
+    write_config(ADDRESS_THRESHOLD, 24'd48);
+    run(150);
+    random_coefficients(60);
+    run(150);
+    write_config(ADDRESS_THRESHOLD, 24'd80);
+    run(150);
+    write_config(ADDRESS_THRESHOLD, 24'd0);
+    run(150);
+    write_config(ADDRESS_THRESHOLD, 24'd64);
+    run(150);
+
+    // Noise variance twice, then a write during a division
+    write_config(ADDRESS_NOISE, 24'd1024);
+    run(150);
+    write_config(ADDRESS_NOISE, 24'd4096);
+    run(150);
+    write_config(ADDRESS_NOISE, 24'd3000);
+    write_config(ADDRESS_NOISE, 24'd1500, edge_n + 12);
+    run(150);
+    write_config(ADDRESS_NOISE, 24'd0);
+    run(100);
+    write_config(ADDRESS_NOISE, 24'd2048);
+    run(200);
+
+    // LMS disabled for a while once readbacks are used
+    run_until(2300);
+    write_config(ADDRESS_LMS, lms_data(0, 0));
+    run(150);
+    write_config(ADDRESS_LMS, lms_data(1, 0));
+    run(100);
+
+    // Disable in each edge of an update, and one edge after it
+    for (int offset = 1; offset <= COMMIT_DELAY + 1; offset++) lms_disable_case(offset, offset);
+    run(100);
+
+    require(model.stat_switch_scale >= 3, "LLR scale switch-overs checked");
+    require(model.stat_switch_thresh >= 3, "threshold switch-overs checked");
+    require(model.stat_switch_coef >= 1, "coefficient switch-overs checked");
+    require(model.stat_divisions_restarted >= 1, "a write during a division");
+    require(model.stat_skip_disabled > 0, "readbacks skipped with LMS disabled");
+    require(model.stat_cancelled >= COMMIT_DELAY, "updates cancelled by a disable");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Test: coefficient write in each edge of an LMS update
+  // ----------------------------------------------------------------
+
+  // Two readbacks four edges apart are both in the engine when a COEF
+  // write lands at edge w, k and k-4 edges after them, so four writes
+  // cover k = 1 to 6. k = 7 commits just before the write, and k = 0 is
+  // held off by the write itself. The rounds also place readbacks one
+  // edge inside and at the first edge after the previous write's
+  // hold-off.
+  task automatic cancel_round(int k_early, longint first_arrive, int label);
+    logic [31:0] word;
+    longint write_edge;
+    write_edge = first_arrive + k_early;
+    run_until(first_arrive - 60);
+    for (int i = 0; i < 2; i++) begin
+      if (!recent_word(20, 1000, 1, word)) fail("no group for the cancel round");
+      decision_at(first_arrive + 4 * i, word, label + i);
+    end
+    hold_agent(first_arrive - READBACK_ARRIVE, write_edge - CONFIG_APPLY);
+    write_config(6'(rng.range(0, K - 1)), coef_data(rng.range(-40, 40), rng.range(-40, 40)),
+                 write_edge - CONFIG_APPLY - 1);
+    run_until(write_edge + 20);
+    for (int i = 0; i < 2; i++) begin
+      int k;
+      nlc_outcome_e expected;
+      k = k_early - 4 * i;
+      if (k == 0) expected = WORD_SKIP_HOLDOFF;
+      else if (k > COMMIT_DELAY) expected = WORD_COMMITTED;
+      else expected = WORD_CANCELLED;
+      expect_outcome(label + i, expected, first_arrive + 4 * i);
+    end
+  endtask
+
+  task automatic test_cancel();
+    logic [31:0] word;
+    longint held_off;
+    watchdog(12000);
+    agent.returning = 0;
+    power_up(16);
+    random_coefficients(20);
+    write_config(ADDRESS_LMS, lms_data(1, 0));
+    wait_links_drained();
+    run(20);
+
+    // One edge inside the hold-off, then k = 6 and 2
+    held_off = model.coef_write_edge() + HOLDOFF_EDGES;
+    run_until(held_off - 60);
+    if (!recent_word(20, 1000, 1, word)) fail("no group for the hold-off readback");
+    decision_at(held_off - 1, word, 0);
+    cancel_round(6, held_off + 3, 10);
+    expect_outcome(0, WORD_SKIP_HOLDOFF, held_off - 1);
+
+    // k = 5 and 1
+    cancel_round(5, model.coef_write_edge() + HOLDOFF_EDGES + 1, 20);
+
+    // First edge after the hold-off, k = 7 and 3
+    cancel_round(7, model.coef_write_edge() + HOLDOFF_EDGES, 30);
+
+    // k = 4 and 0
+    cancel_round(4, model.coef_write_edge() + HOLDOFF_EDGES + 1, 40);
+    run(100);
+
+    require(model.stat_cancelled == COMMIT_DELAY, "one cancelled update for each edge of an update");
+    require(model.stat_skip_holdoff == 2, "readbacks inside the hold-off");
+    require(model.stat_committed == 1, "the update that commits before the write");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+
+    rng    = new(longint'(seed) * 1000 + longint'(test_name.len()));
+    model  = new();
+    agent  = new(rng);
+    if ($test$plusargs("verbose")) model.verbose = 1;
+
+    edge_n          = -1;
+    errors          = 0;
+    mismatches      = 0;
+    scenario_misses = 0;
+    compared_ready  = 0;
+    compared_valid  = 0;
+    compared_data   = 0;
+    sym_on          = 1;
+    gap_percent     = 0;
+    gap_burst       = 4;
+    gap_left        = 0;
+    amplitude       = 30;
+    noise           = 12;
+    random_percent  = 3;
+    offer_directed  = 0;
+    offer_label     = -1;
+    ready_seen      = 0;
+    rst_seen        = 0;
+    reset_low       = -1;
+    reset_high      = -1;
+    first_word_checks = 0;
+    latency_min     = 1 << 30;
+    latency_max     = -1;
+    latency_groups  = 0;
+    input_number    = 0;
+
+    rst_n     = 0;
+    sym_valid = 0;
+    sym_data  = '0;
+    dec_valid = 0;
+    dec_data  = '0;
+    scan_en   = 0;
+    scan_in   = '0;
+    start_clock();
+
+    case (test_name)
+      "workload": test_workload();
+      "reset":    test_reset();
+      "realign":  test_realign();
+      "gaps":     test_gaps();
+      "link":     test_link();
+      "stale":    test_stale();
+      "config":   test_config();
+      "cancel":   test_cancel();
+      default:    fail({"unknown test ", test_name});
+    endcase
+
+    require(latency_groups > 0, "LLR groups seen on the ports");
+    require(model.stat_undefined == 0, "no readback of an unwritten entry reached the LMS engine");
+
+    $display("test %s seed %0d: %0d cycles, %0d groups, %0d mismatches, %0d directed words off plan",
+             test_name, seed, edge_n + 1, latency_groups, mismatches, scenario_misses);
+    $display("compared: llr_valid and llr_mark %0d cycles, llr_data %0d, dec_ready %0d",
+             compared_valid, compared_data, compared_ready);
+    $display("link: %0d words, %0d backlog drops, %0d reserved, %0d unmapped, %0d ready-low cycles, %0d resets",
+             model.words.size(), model.stat_backlog_drops, model.stat_reserved_drops,
+             model.stat_unmapped_writes, model.stat_ready_low, model.stat_resets);
+    $display("config: %0d COEF writes, %0d divisions, %0d restarted",
+             model.stat_coef_writes, model.stat_divisions, model.stat_divisions_restarted);
+    $display("lms: %0d readbacks, %0d non-stale, %0d skipped in warm-up, %0d disabled, %0d held off",
+             model.stat_readbacks, model.stat_nonstale, model.stat_skip_warmup,
+             model.stat_skip_disabled, model.stat_skip_holdoff);
+    $display("lms: %0d stale, %0d no-train, %0d accepted, %0d committed, %0d cancelled, %0d moved",
+             model.stat_stale, model.stat_notrain, model.stat_accepted,
+             model.stat_committed, model.stat_cancelled, model.stat_coef_moves);
+    $display("reads at an entry write of the lane: %0d, of the same entry: %0d",
+             model.stat_same_edge_reads, model.stat_same_addr_reads);
+    $display("switch-overs checked: coefficients %0d, threshold %0d, scale %0d",
+             model.stat_switch_coef, model.stat_switch_thresh, model.stat_switch_scale);
+    if (errors == 0 && mismatches == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $error("%0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
