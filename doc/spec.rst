@@ -481,12 +481,13 @@ flops. Each partition brings its own chains to the top.
    ==========  ======  ========  ===============
    nlc_lane    8       2,968     371 at most
    nlc_window  8       3,160     395 at most
-   top         5       4,127     826 at most
+   top         5       4,127     925 at most
    Slice       45
    ==========  ======  ========  ===============
 
 The flop counts are those of the placed netlists of the runs recorded in
-runs/. Clock gates are integrated clock-gating cells behind one wrapper,
+runs/. The top's chains are cut at the lane centres, so that no chain
+crosses a lane and every station flop stays in its own channel. Clock gates are integrated clock-gating cells behind one wrapper,
 with their test enable on ``scan_en``.
 
 7.1 Clock tree plan

@@ -21,6 +21,14 @@ placed cells with taps and the tree excluded; area is standard-cell area.
    place-1   nlc_lane    placement    -5.4     -5.4     n/c     n/r         n/r    28,042    3,993.0
    place-1   nlc_window  placement    +72.8    0.0      n/c     n/r         n/r    11,960    1,965.1
    place-1   nlc_slice   placement    +100.9   0.0      n/c     n/r         n/r    14,538    2,319.8
+   place-2   nlc_lane    placement    +4.8     0.0      n/c     n/r         n/r    27,952    4,024.3
+   place-2   nlc_window  placement    +43.5    0.0      n/c     n/r         n/r    11,967    1,962.2
+   place-2   nlc_slice   placement    +91.5    0.0      n/c     n/r         n/r    10,720    1,910.1
+   layout-1  nlc_lane    route        +28.1    0.0      +8.8    1 edge      0      32,081    4,369.7
+   layout-1  nlc_window  route        +35.7    0.0      +8.0    0           0      14,717    2,208.0
+   layout-1  nlc_slice   route        +42.2    0.0      +7.6    0           0      15,746    2,315.9
    ========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
+Hold is the worst of SS and FF after routing. place-2 is the first
+placement on the resized partitions (specification, section 8).
