@@ -9,33 +9,39 @@ serve one 130 GBd carrier. The slice is implemented in ASAP7 at
 1.015625 GHz (984.6 ps) as a top level, one window partition and four
 copies of a lane partition, with three SRAMs in each lane.
 
-![Placed slice](doc/img/nlc_slice_place.png)
+![Routed slice](doc/img/nlc_slice_final.png)
 
-The picture shows the slice after global placement: the window partition
-and the four lanes as hardened columns, the stations in the channels
-between them, and the east strip.
+The picture shows the routed slice: the window partition and the four
+lanes as hardened columns, the stations in the 12 um channels between
+them, the east strip on the right and the south channel below.
 
 ## Status
 
-The design is not signed off. The RTL, the testbench, the constraints and
-the flow through global placement exist for every level; clock trees,
-routing and a full sign-off run are still open. The figures below come
-from the runs named in the table, on the commit that this README was last
-updated with.
+The design is not signed off. The RTL, the reference model and the
+testbench exist, and every level has been routed to GDS with its layout
+and timing checks of the sign-off command passing; a whole sign-off run,
+flat timing, DRC, LVS, IR drop and the function checks on netlists are
+still open. The testbench passes every run but takes about 750 s against
+the 40 s that the sign-off command allows, so mutants and coverage cannot
+run yet. The figures below come from the runs named, recorded in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV | 984.6 ps, WNS >= 0 | lane -5.4 ps, window +72.8 ps, top +100.9 ps (placement, ideal clock) | place-1 |
-| Placed WNS within 5% of the period | >= -49 ps | met at every level | place-1 |
+| Setup at SS, 5% OCV, extracted | 984.6 ps, slack >= 0 | lane +28.1 ps, window +35.7 ps, top +42.2 ps (top through partition views) | layout-1 |
+| Hold at SS and FF | slack >= 0 | lane +8.8 ps, window +8.0 ps, top +7.6 ps | layout-1 |
+| Router violations | 0 | 0 at every level | layout-1 |
+| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | bench workload |
+| Throughput | at least 4.06 GBd | 4.065 GBd | bench workload |
+| Insertion delay, skew | 595 ps, 100 ps | 557 ps and 91 ps, estimated from the partition views; flat measurement open | layout-1 |
 | Synthesized cells (slice) | about 126,000 | 128,153 at K = 4 | synth-k |
-| Placed cells | lane 48,000, window 40,000, top 20,000 at most | 28,042 / 11,960 / 14,538 | place-1 |
-| SLVT share | at most 35% | lane 32.0%, window 9.5%, top 0.1% | place-1 |
-| Starting utilization | lane 54%, window 58% | lane 65.5%, window 46.6% (standard cells over the core less macros) | place-1 |
-| Latency, input to LLRs | 25 cycles, spread 0 | open | bench |
-| Throughput | at least 4.06 GBd | open | bench |
-| Insertion delay, skew | 595 ps, 100 ps | open: no clock tree yet | |
-| Static IR drop | 0.5% partition, 2.0% top | open: not routed | |
-| Sign-off | SIGNOFF PASS at every level | open | |
+| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,081 / 14,717 / 15,746 | layout-1 |
+| SLVT share | at most 35% | lane 31.2%, window 2.4%, top 4.0% | layout-1 |
+| Starting utilization | lane 54%, window 58% | 54.0%, 58.0% | place-2 |
+| Channels between partitions | at most 12 um | 12.000 um | place-2 |
+| Bench runs in the sign-off time | 40 s for all runs | about 750 s | bench |
+| Static IR drop | 0.5% partition, 2.0% top | not run | |
+| DRC, LVS | clean | not run | |
+| Sign-off | SIGNOFF PASS at every level | not run whole | |
 
 ## Layout
 
