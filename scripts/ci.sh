@@ -32,10 +32,21 @@ step() {
 step lock signoff lock
 
 # Function: the slice bench runs once for every level, since both
-# partitions are tested where they stand.
+# partitions are tested where they stand. The three runs go side by
+# side, since each spends most of its time building the bench.
 for level in nlc_slice nlc_lane nlc_window; do
-  step "function-$level" signoff run "signoff/$level.toml" --only "${CI_FUNCTION:-lock,design,bench}" \
-    -j "$threads" --out "$out/function-$level"
+  signoff run "signoff/$level.toml" --only "${CI_FUNCTION:-lock,design,bench}" \
+    -j 4 --out "$out/function-$level" >"$out/function-$level.run" 2>&1 &
+  eval "pid_$level=\$!"
+done
+finish() {
+  wait "$1"
+  status=$?
+  cat "$2"
+  return $status
+}
+for level in nlc_slice nlc_lane nlc_window; do
+  eval "step function-$level finish \$pid_$level $out/function-$level.run"
 done
 
 # Flow through global placement, then equivalence of the placed lane
