@@ -52,3 +52,8 @@ reason = "scan flops are swapped in and chains stitched after placement"
 [[macro]]
 name  = "fakeram7_128x64"
 model = ["rtl/sim/fakeram7_128x64.sv"]
+
+[[allow]]
+what   = "unread_input"
+names  = ["dl_data[8]", "dl_data[9]", "dl_data[10]", "dl_data[11]"]
+reason = "bits 11 to 8 of a decision word carry nothing and are ignored (Interfaces, section 2)"
