@@ -140,6 +140,59 @@ module nlc_lane_class_sum
     return unsigned_bits(bound) + 1;
   endfunction
 
+  // ----------------------------------------------------------------
+  // Pair lists
+  // ----------------------------------------------------------------
+  // The lists are walked at elaboration, so that the simulator sees
+  // fixed wiring instead of the pair rule.
+  function automatic int axis_offset(input int index);
+    int offset;
+    int found;
+    offset = 0;
+    found = 0;
+    for (int d = -REACH; d <= REACH; d++) begin
+      if (in_class(0, d)) begin
+        if (found == index) begin
+          offset = d;
+        end
+        found++;
+      end
+    end
+    return offset;
+  endfunction
+
+  function automatic int slot_offset(input int slot);
+    int offset;
+    int found;
+    offset = 0;
+    found = 0;
+    for (int n = -REACH; n <= REACH; n++) begin
+      if (offset_pairs(n) > 0) begin
+        if (found == slot) begin
+          offset = n;
+        end
+        found++;
+      end
+    end
+    return offset;
+  endfunction
+
+  function automatic int pair_row(input int n, input int index);
+    int row;
+    int found;
+    row = 0;
+    found = 0;
+    for (int m = -REACH; m <= REACH; m++) begin
+      if (off_axis(m, n)) begin
+        if (found == index) begin
+          row = m;
+        end
+        found++;
+      end
+    end
+    return row;
+  endfunction
+
   localparam int PAIRS     = class_pairs();
   localparam int BASE      = axis_base();
   localparam int CROSSES   = cross_pairs();
@@ -150,6 +203,7 @@ module nlc_lane_class_sum
   localparam int OFFSET_W  = signed_bits(18 * most_offset_pairs());
   localparam int HALF_W    = signed_bits(TRIPLET_MAX / 2 * PAIRS + 8);
   localparam int INNER     = 2 * INNER_REACH + 1;
+  localparam int AXES      = CROSSES > 0 ? CROSSES : 1;
 
   // ----------------------------------------------------------------
   // Level products in offset form
@@ -196,6 +250,15 @@ module nlc_lane_class_sum
   logic signed [CROSS_W-1:0]  cross_re_next;
   logic signed [CROSS_W-1:0]  cross_im_next;
 
+  // (d, 0) and (0, d) always share a class, so one list serves both
+  logic [1:0] axis_dec [AXES][4];
+
+  for (genvar i = 0; i < CROSSES; i++) begin : g_axis
+    localparam int D = axis_offset(i);
+
+    assign axis_dec[i] = dec[CENTER + D];
+  end
+
   always_comb begin
     int count_x;
     int count_y;
@@ -205,21 +268,17 @@ module nlc_lane_class_sum
     count_y = 0;
     sum_re  = -9 * CROSSES;
     sum_im  = -9 * CROSSES;
-    for (int d = -REACH; d <= REACH; d++) begin
-      if (in_class(d, 0)) begin
-        for (int c = 0; c < 4; c++) begin
-          count_x += int'(dec[CENTER + d][c][0]);
-          count_y += int'(dec[CENTER + d][c][0]);
-        end
+    for (int i = 0; i < CROSSES; i++) begin
+      for (int c = 0; c < 4; c++) begin
+        count_x += int'(axis_dec[i][c][0]);
+        count_y += int'(axis_dec[i][c][0]);
       end
-      if (in_class(0, d)) begin
-        count_x += int'(dec[CENTER + d][0][0]) + int'(dec[CENTER + d][1][0]);
-        count_y += int'(dec[CENTER + d][2][0]) + int'(dec[CENTER + d][3][0]);
-        sum_re  += half_product(dec[CENTER + d][0], dec[CENTER + d][2], 1'b0)
-                 + half_product(dec[CENTER + d][1], dec[CENTER + d][3], 1'b0);
-        sum_im  += half_product(dec[CENTER + d][1], dec[CENTER + d][2], 1'b0)
-                 + half_product(dec[CENTER + d][0], dec[CENTER + d][3], 1'b1);
-      end
+      count_x += int'(axis_dec[i][0][0]) + int'(axis_dec[i][1][0]);
+      count_y += int'(axis_dec[i][2][0]) + int'(axis_dec[i][3][0]);
+      sum_re  += half_product(axis_dec[i][0], axis_dec[i][2], 1'b0)
+               + half_product(axis_dec[i][1], axis_dec[i][3], 1'b0);
+      sum_im  += half_product(axis_dec[i][1], axis_dec[i][2], 1'b0)
+               + half_product(axis_dec[i][0], axis_dec[i][3], 1'b1);
     end
     count_x_next  = COUNT_W'(count_x);
     count_y_next  = COUNT_W'(count_y);
@@ -235,35 +294,44 @@ module nlc_lane_class_sum
     logic signed [OFFSET_W-1:0] offset_re_next [SLOTS];
     logic signed [OFFSET_W-1:0] offset_im_next [SLOTS];
 
-    always_comb begin
-      int sum_re;
-      int sum_im;
-      for (int i = 0; i < SLOTS; i++) begin
-        offset_re_next[i] = '0;
-        offset_im_next[i] = '0;
+    for (genvar j = 0; j < OFFSETS; j++) begin : g_slot
+      localparam int N    = slot_offset(j);
+      localparam int ROWS = offset_pairs(N);
+
+      // Decisions at m and m + n
+      logic [1:0]                 row_dec [ROWS][4];
+      logic [1:0]                 far_dec [ROWS][4];
+      logic signed [OFFSET_W-1:0] slot_re;
+      logic signed [OFFSET_W-1:0] slot_im;
+
+      for (genvar k = 0; k < ROWS; k++) begin : g_pair
+        localparam int M = pair_row(N, k);
+
+        assign row_dec[k] = dec[CENTER + M];
+        assign far_dec[k] = dec[CENTER + M + N];
       end
-      for (int n = -REACH; n <= REACH; n++) begin
-        sum_re = 0;
-        sum_im = 0;
-        if (offset_pairs(n) > 0) begin
-          sum_re = -18 * offset_pairs(n);
-          sum_im = -18 * offset_pairs(n);
-          for (int m = -REACH; m <= REACH; m++) begin
-            if (off_axis(m, n)) begin
-              sum_re += half_product(dec[CENTER + m][0], dec[CENTER + m + n][0], 1'b0)
-                      + half_product(dec[CENTER + m][1], dec[CENTER + m + n][1], 1'b0)
-                      + half_product(dec[CENTER + m][2], dec[CENTER + m + n][2], 1'b0)
-                      + half_product(dec[CENTER + m][3], dec[CENTER + m + n][3], 1'b0);
-              sum_im += half_product(dec[CENTER + m][1], dec[CENTER + m + n][0], 1'b0)
-                      + half_product(dec[CENTER + m][0], dec[CENTER + m + n][1], 1'b1)
-                      + half_product(dec[CENTER + m][3], dec[CENTER + m + n][2], 1'b0)
-                      + half_product(dec[CENTER + m][2], dec[CENTER + m + n][3], 1'b1);
-            end
-          end
-          offset_re_next[offset_slot(n)] = OFFSET_W'(sum_re);
-          offset_im_next[offset_slot(n)] = OFFSET_W'(sum_im);
+
+      always_comb begin
+        int sum_re;
+        int sum_im;
+        sum_re = -18 * ROWS;
+        sum_im = -18 * ROWS;
+        for (int k = 0; k < ROWS; k++) begin
+          sum_re += half_product(row_dec[k][0], far_dec[k][0], 1'b0)
+                  + half_product(row_dec[k][1], far_dec[k][1], 1'b0)
+                  + half_product(row_dec[k][2], far_dec[k][2], 1'b0)
+                  + half_product(row_dec[k][3], far_dec[k][3], 1'b0);
+          sum_im += half_product(row_dec[k][1], far_dec[k][0], 1'b0)
+                  + half_product(row_dec[k][0], far_dec[k][1], 1'b1)
+                  + half_product(row_dec[k][3], far_dec[k][2], 1'b0)
+                  + half_product(row_dec[k][2], far_dec[k][3], 1'b1);
         end
+        slot_re = OFFSET_W'(sum_re);
+        slot_im = OFFSET_W'(sum_im);
       end
+
+      assign offset_re_next[j] = slot_re;
+      assign offset_im_next[j] = slot_im;
     end
 
     always_ff @(posedge clk) begin
@@ -351,6 +419,15 @@ module nlc_lane_class_sum
     end
   end
 
+  // Levels of the offset of each slot
+  logic [1:0] slot_near [SLOTS][4];
+
+  for (genvar j = 0; j < SLOTS; j++) begin : g_near
+    localparam int N = slot_offset(j);
+
+    assign slot_near[j] = near[INNER_REACH + N];
+  end
+
   // Rounding constant 16 at full scale is 8 at half scale
   half_t half_sum [4];
 
@@ -381,25 +458,15 @@ module nlc_lane_class_sum
     y_im += level_row(near[INNER_REACH][3], 1'b0, energy_y, energy_y3) + level_carry(near[INNER_REACH][3][1], 1'b0);
 
     // x(n) D and y(n) D of off-axis pairs
-    for (int n = -INNER_REACH; n <= INNER_REACH; n++) begin
-      if (offset_pairs(n) > 0) begin
-        x_re += level_row(near[INNER_REACH + n][0], 1'b0, offset_re1[offset_slot(n)], offset_re3[offset_slot(n)])
-              + level_carry(near[INNER_REACH + n][0][1], 1'b0);
-        x_re += level_row(near[INNER_REACH + n][1], 1'b1, offset_im1[offset_slot(n)], offset_im3[offset_slot(n)])
-              + level_carry(near[INNER_REACH + n][1][1], 1'b1);
-        x_im += level_row(near[INNER_REACH + n][0], 1'b0, offset_im1[offset_slot(n)], offset_im3[offset_slot(n)])
-              + level_carry(near[INNER_REACH + n][0][1], 1'b0);
-        x_im += level_row(near[INNER_REACH + n][1], 1'b0, offset_re1[offset_slot(n)], offset_re3[offset_slot(n)])
-              + level_carry(near[INNER_REACH + n][1][1], 1'b0);
-        y_re += level_row(near[INNER_REACH + n][2], 1'b0, offset_re1[offset_slot(n)], offset_re3[offset_slot(n)])
-              + level_carry(near[INNER_REACH + n][2][1], 1'b0);
-        y_re += level_row(near[INNER_REACH + n][3], 1'b1, offset_im1[offset_slot(n)], offset_im3[offset_slot(n)])
-              + level_carry(near[INNER_REACH + n][3][1], 1'b1);
-        y_im += level_row(near[INNER_REACH + n][2], 1'b0, offset_im1[offset_slot(n)], offset_im3[offset_slot(n)])
-              + level_carry(near[INNER_REACH + n][2][1], 1'b0);
-        y_im += level_row(near[INNER_REACH + n][3], 1'b0, offset_re1[offset_slot(n)], offset_re3[offset_slot(n)])
-              + level_carry(near[INNER_REACH + n][3][1], 1'b0);
-      end
+    for (int j = 0; j < OFFSETS; j++) begin
+      x_re += level_row(slot_near[j][0], 1'b0, offset_re1[j], offset_re3[j]) + level_carry(slot_near[j][0][1], 1'b0);
+      x_re += level_row(slot_near[j][1], 1'b1, offset_im1[j], offset_im3[j]) + level_carry(slot_near[j][1][1], 1'b1);
+      x_im += level_row(slot_near[j][0], 1'b0, offset_im1[j], offset_im3[j]) + level_carry(slot_near[j][0][1], 1'b0);
+      x_im += level_row(slot_near[j][1], 1'b0, offset_re1[j], offset_re3[j]) + level_carry(slot_near[j][1][1], 1'b0);
+      y_re += level_row(slot_near[j][2], 1'b0, offset_re1[j], offset_re3[j]) + level_carry(slot_near[j][2][1], 1'b0);
+      y_re += level_row(slot_near[j][3], 1'b1, offset_im1[j], offset_im3[j]) + level_carry(slot_near[j][3][1], 1'b1);
+      y_im += level_row(slot_near[j][2], 1'b0, offset_im1[j], offset_im3[j]) + level_carry(slot_near[j][2][1], 1'b0);
+      y_im += level_row(slot_near[j][3], 1'b0, offset_re1[j], offset_re3[j]) + level_carry(slot_near[j][3][1], 1'b0);
     end
 
     half_sum[0] = HALF_W'(x_re);
