@@ -54,3 +54,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+[[allow]]
+what   = "unread_input"
+names  = ["dl_data[20]", "dl_data[21]", "dl_data[22]", "dl_data[23]"]
+reason = "no configuration register is wider than 20 bits, so data bits 23 to 20 are ignored (Interfaces, section 3)"
