@@ -96,7 +96,34 @@ for {set strip_index 0} {$strip_index < $chains} {incr strip_index} {
     set shift [odb::dbNet_create $block scan_in\[$k\]]
     $scan_in connect $shift
   }
+  # The reset synchronizer's second stage may feed only its third
+  # stage, so the chain goes straight from one to the other.
+  set order {}
+  set third ""
   foreach flop [concat $north $south] {
+    if {[string match *u_reset_sync.third_stage* [[lindex $flop 0] getName]]} {
+      set third $flop
+    } else {
+      lappend order $flop
+    }
+  }
+  set second -1
+  for {set index 0} {$index < [llength $order]} {incr index} {
+    if {[string match *u_reset_sync.second_stage* [[lindex $order $index 0] getName]]} {
+      set second $index
+    }
+  }
+  if {$second >= 0 && $third eq ""} {
+    error "scan: chain $k holds the reset synchronizer's second stage but not its third"
+  }
+  if {$third ne ""} {
+    if {$second < 0} {
+      set order [linsert $order 0 $third]
+    } else {
+      set order [linsert $order [expr {$second + 1}] $third]
+    }
+  }
+  foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $shift
     set shift [[$inst findITerm QN] getNet]
