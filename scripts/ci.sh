@@ -35,7 +35,7 @@ step lock signoff lock
 # partitions are tested where they stand. The three runs go side by
 # side, since each spends most of its time building the bench.
 for level in nlc_slice nlc_lane nlc_window; do
-  signoff run "signoff/$level.toml" --only "${CI_FUNCTION:-lock,design,bench}" \
+  signoff run "signoff/$level.toml" --only "${CI_FUNCTION:-lock,design,bench,mutants}" \
     -j 4 --out "$out/function-$level" >"$out/function-$level.run" 2>&1 &
   eval "pid_$level=\$!"
 done
