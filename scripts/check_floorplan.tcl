@@ -44,6 +44,11 @@ foreach file [$views eval {set ::libs}] {
 }
 interp delete $views
 
+# The settings read the partitions' views one corner at a time.
+proc read_liberty_corner {pattern} {
+  read_liberty [string map {%C SS %c ss} $pattern]
+}
+
 source flow/$level.tcl
 
 # The DEF, since the database may be another tool's.
