@@ -59,3 +59,9 @@ reason = "scan flops are swapped in and chains stitched after placement"
 what   = "unread_input"
 names  = ["dl_data[20]", "dl_data[21]", "dl_data[22]", "dl_data[23]"]
 reason = "no configuration register is wider than 20 bits, so data bits 23 to 20 are ignored (Interfaces, section 3)"
+
+# The slice's bench tests the window where it stands, beside the lanes'
+# SRAMs, which need their model.
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["rtl/sim/fakeram7_128x64.sv"]
