@@ -217,3 +217,12 @@ ci:
 # Floorplan and scan targets of a placed level
 check-floorplan-%: $(BUILD)/%/3_place.odb
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Every level rebuilt to GDS, the whole sign-off of each, partitions
+# first, then the project's own checks. Runs outside CI.
+.PHONY: signoff
+signoff: layout
+	signoff run signoff/nlc_lane.toml -j $(THREADS)
+	signoff run signoff/nlc_window.toml -j $(THREADS)
+	signoff run signoff/nlc_slice.toml -j $(THREADS)
+	$(MAKE) xcheck $(foreach level,$(LEVELS),check-floorplan-$(level))
