@@ -58,7 +58,10 @@
       "+test=link +seed=5",
       "+test=stale +seed=6",
       "+test=config +seed=7",
-      "+test=cancel +seed=8"
+      "+test=cancel +seed=8",
+      "+test=warmup +seed=9",
+      "+test=gradient +seed=10",
+      "+test=inflight +seed=11"
     ],
     "instance": "dut.u_lane0"
   },

@@ -236,7 +236,12 @@ edge ``e+2`` with:
 The readback register holds valid = 0 in every other cycle. The lane's
 ``rb_out`` is its own readback register when that is valid, else its
 ``rb_in`` (a feedthrough). An entry not written since reset gives an
-undefined payload and stale bit; the LMS engine never uses one (4.5).
+undefined payload and stale bit. The warm-up of 4.5 keeps every such entry
+from the LMS engine for decision words that keep the decoder's contract,
+which returns a decision only after its group's LLRs have left the slice.
+A word that breaks it can reach the engine in the 20 or so edges after
+the warm-up ends, before the last entries of the first 2,048 groups are
+written, and its readback is then undefined.
 
 4 Window partition function
 ===========================

@@ -70,6 +70,8 @@ module nlc_slice_tb;
   int               amplitude;
   int               noise;
   int               random_percent;
+  bit               sym_fixed;
+  logic [GROUP_W-1:0] sym_pattern;
 
   // Link source
   logic [31:0]      directed_word[$];
@@ -87,6 +89,9 @@ module nlc_slice_tb;
   longint           reset_low;
   longint           reset_high;
   int               first_word_checks;
+  int               undefined_planned;
+  bit               fifo_was_full;
+  int               full_holds;
 
   // Port latency, by the order of valid groups since reset
   longint           latency_queue[$];
@@ -263,7 +268,7 @@ module nlc_slice_tb;
       valid = 0;
     end
     sym_valid = sym_on && valid;
-    sym_data  = make_group();
+    sym_data  = sym_fixed ? sym_pattern : make_group();
   endfunction
 
   function automatic bit agent_held(longint at);
@@ -310,6 +315,8 @@ module nlc_slice_tb;
     model.step(rst_n, sym_valid, sym_data, dec_valid, dec_data);
     track_reset(rst_n, handshake);
     latency_input(sym_valid);
+    if (model.fifo_words() == FIFO_WORDS && fifo_was_full) full_holds++;
+    fifo_was_full = model.fifo_words() == FIFO_WORDS;
     @(negedge clk);
     compare_outputs();
     latency_output();
@@ -480,9 +487,7 @@ module nlc_slice_tb;
   // Shortest word pattern that fills the FIFO from empty under the
   // dispatch and backlog rules (D decision, C configuration). Decisions
   // stall the head word, so the configuration words behind them pile up.
-  task automatic fill_fifo(int extra);
-    string pattern;
-    pattern = "DDDDDCCCCDDCCCCDCC";
+  task automatic fill_fifo(int extra, string pattern = "DDDDDCCCCDDCCCCDCC");
     hold_agent(edge_n, edge_n + 40);
     for (int i = 0; i < 40; i++) begin
       if (model.fifo_words() == 0 && !dec_valid && edge_n - model.decision_launch() >= DECISION_GAP) break;
@@ -665,6 +670,13 @@ module nlc_slice_tb;
       run(rng.range(40, 80));
     end
 
+    // Full FIFO while a decision waits at its head, so that it stays
+    // full for an edge with no launch and no handshake
+    for (int burst = 0; burst < 3; burst++) begin
+      fill_fifo(rng.range(2, 6), "DDDDCCCCCDDCCCCCDC");
+      run(rng.range(40, 80));
+    end
+
     // Configuration bursts under continuous decisions
     for (int burst = 0; burst < 6; burst++) begin
       for (int i = 0; i < 10; i++) write_config(ADDRESS_THRESHOLD, 24'(rng.range(30, 90)));
@@ -674,6 +686,7 @@ module nlc_slice_tb;
 
     require(model.stat_backlog_drops > 0, "decisions dropped for the backlog rule");
     require(model.stat_ready_low > 0, "dec_ready low for a full FIFO");
+    require(full_holds >= 3, "FIFO full at two edges in a row");
     require(model.stat_reserved_drops > 0, "reserved words dropped");
     require(model.stat_unmapped_writes > 0, "writes to unmapped addresses");
   endtask
@@ -702,6 +715,44 @@ module nlc_slice_tb;
                 label);
   endtask
 
+  // Newest sampled group of one lane seen at least age_low and at most
+  // age_high edges ago
+  function automatic bit lane_sample(int lane, int age_low, int age_high, output nlc_sample_t sample);
+    for (int i = agent.recent.size() - 1; i >= 0; i--) begin
+      if (edge_n - agent.recent[i].seen < age_low || agent.recent[i].lane != lane) continue;
+      if (edge_n - agent.recent[i].seen > age_high) return 0;
+      sample = agent.recent[i];
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Decisions whose tag differs from the stored one in one bit of
+  // tag[15:7], for every lane and bit; each must read back stale
+  task automatic stamp_bit_cases(int first_label);
+    longint arrive [36];
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int b = 7; b < 16; b++) begin
+        nlc_sample_t sample;
+        int label;
+        label = 9 * lane + b - 7;
+        arrive[label] = -1;
+        if (!lane_sample(lane, 40, 1500, sample)) begin
+          fail($sformatf("no group of lane %0d for a stamp bit case", lane));
+          continue;
+        end
+        arrive[label] = edge_n + 45;
+        decision_at(arrive[label],
+                    nlc_decoder_agent::decision_word(lane, sample.tag ^ (1 << b),
+                                                     nlc_decoder_agent::opposite(sample.sliced)),
+                    first_label + label);
+        run_until(arrive[label] + 6);
+      end
+    end
+    for (int label = 0; label < 36; label++)
+      if (arrive[label] >= 0) expect_outcome(first_label + label, WORD_SKIP_STALE, arrive[label]);
+  endtask
+
   task automatic test_stale();
     int index;
     watchdog(8000);
@@ -727,6 +778,10 @@ module nlc_slice_tb;
       if (model.words[index].stale != (i % 3 == 2))
         fail($sformatf("overwrite race %0d stale %0d", i, model.words[index].stale));
     end
+
+    // One stamp bit off, in every lane
+    stamp_bit_cases(100);
+    run(150);
 
     require(model.stat_stale > 0, "stale readbacks");
     require(model.stat_committed > 0, "late but not stale readbacks used");
@@ -876,6 +931,143 @@ module nlc_slice_tb;
   endtask
 
   // ----------------------------------------------------------------
+  // Test: end of the LMS warm-up
+  // ----------------------------------------------------------------
+
+  // Every symbol at +90, an outer level on every component, so that the
+  // class sums are large and one update with the opposite decisions
+  // moves the coefficients far enough to show in the LLRs.
+  localparam logic [GROUP_W-1:0] OUTER_GROUP = {16{8'sd90}};
+
+  // Edge at which the 2,048th valid group enters, with no gap before it
+  function automatic longint warmup_edge();
+    return edge_n + WARMUP_GROUPS - model.warm_groups();
+  endfunction
+
+  task automatic test_warmup();
+    logic [31:0] word;
+    longint warm_edge;
+    watchdog(4000);
+    agent.returning = 0;
+    sym_fixed   = 1;
+    sym_pattern = OUTER_GROUP;
+    power_up(16);
+    write_config(ADDRESS_LMS, lms_data(1, 0));
+    run(20);
+    warm_edge = warmup_edge();
+
+    // Readbacks four edges before and at the edge of the 2,048th group
+    run_until(warm_edge - 60);
+    require(warmup_edge() == warm_edge, "no gap before the end of the warm-up");
+    for (int i = 0; i < 2; i++) begin
+      if (!recent_word(20, 1000, 1, word)) fail("no group for the warm-up readbacks");
+      decision_at(warm_edge - 4 + 4 * i, word, i);
+    end
+    run_until(warm_edge + 200);
+    expect_outcome(0, WORD_SKIP_WARMUP, warm_edge - 4);
+    expect_outcome(1, WORD_COMMITTED, warm_edge);
+    require(model.coefficient(K - 1, 0) != 0, "the first update moved the widest class");
+
+    // The moved coefficients applied to mixed symbols
+    sym_fixed = 0;
+    run(400);
+    require(model.stat_skip_warmup == 1 && model.stat_committed == 1,
+            "one readback inside the warm-up and one at its last edge");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Test: a gradient of a few LSBs
+  // ----------------------------------------------------------------
+
+  // Every symbol x = 1 + i, y = 3 + i on the decision levels, with x_Q one
+  // below its level's target: every stored class sum of class 1 is 8,
+  // and a decision equal to the slicing leaves the error e = (0, 1, 0, 0).
+  // The first update after reset then has G[1] = 8 + 8i exactly, and
+  // takes both accumulators of class 1 from 0 to -8, one coefficient LSB
+  // down. Large writes to the other classes then show the class 1
+  // coefficients in the LLRs.
+  localparam logic [31:0]        FINE_SYMBOL   = {8'sd32, 8'sd96, 8'sd31, 8'sd32};
+  localparam logic [7:0]         FINE_DECISION = 8'h10;
+
+  task automatic test_gradient();
+    nlc_sample_t sample;
+    longint arrive;
+    watchdog(6000);
+    agent.returning = 0;
+    sym_fixed   = 1;
+    sym_pattern = {4{FINE_SYMBOL}};
+    power_up(16);
+    write_config(ADDRESS_LMS, lms_data(1, 0));
+    run_until(warmup_edge() + 40);
+
+    if (!agent.pick(edge_n, 20, 1000, sample)) fail("no group for the gradient readback");
+    require(sample.sliced == FINE_DECISION, "LLR signs give the decision levels of the symbol");
+    arrive = edge_n + 60;
+    decision_at(arrive, nlc_decoder_agent::decision_word(sample.lane, sample.tag, FINE_DECISION), 0);
+    run_until(arrive + 20);
+    expect_outcome(0, WORD_COMMITTED, arrive);
+    require(model.coefficient(1, 0) == -1 && model.coefficient(1, 1) == -1,
+            "class 1 coefficients one LSB below zero");
+
+    // Class 1 left as updated, the others written large
+    for (int c = 0; c < K; c++)
+      if (c != 1) write_config(6'(c), coef_data(rng.range(-90, 90), rng.range(-90, 90)));
+    sym_fixed = 0;
+    run(1200);
+    require(model.coefficient(1, 0) == -1 && model.coefficient(1, 1) == -1,
+            "class 1 coefficients kept through the other writes");
+  endtask
+
+  // ----------------------------------------------------------------
+  // Test: a sample write in flight at reset
+  // ----------------------------------------------------------------
+
+  // Group 4,080 (lane 0, address 127, tag[15:7] = 1) is sampled at edge
+  // x and its entry write falls at x+20. Reset is first sampled low at
+  // x+13, so that write request meets the lane in reset (r+7), and the
+  // entry's last write out of reset is group 2,032 (tag[15:7] = 0). After
+  // the reset the entry is next written by group 2,032, 2,052 edges after
+  // the first valid group, so a decision for group 4,080 that reaches the
+  // LMS engine just after the warm-up reads an entry not written since
+  // reset, which the engine must not use.
+  localparam int INFLIGHT_GROUP = 4080;
+
+  task automatic test_inflight();
+    longint warm_edge;
+    longint arrive;
+    watchdog(9000);
+    agent.returning = 0;
+    undefined_planned = 1;
+    power_up(16);
+    random_coefficients(30);
+    write_config(ADDRESS_LMS, lms_data(1, 0));
+
+    // Outer symbols around the group in flight, so that using its entry
+    // would move the coefficients far
+    while (input_number < INFLIGHT_GROUP - 40) tick();
+    sym_fixed   = 1;
+    sym_pattern = OUTER_GROUP;
+    while (input_number < INFLIGHT_GROUP + 1) tick();
+    require(input_number == INFLIGHT_GROUP + 1, "group 4,080 sampled at this edge");
+    run(12);
+    reset_slice(16);
+    write_config(ADDRESS_LMS, lms_data(1, 0));
+    run(20);
+
+    // Read one edge after the warm-up ends, four before the rewrite
+    warm_edge = warmup_edge();
+    arrive = warm_edge + 4;
+    run_until(arrive - 60);
+    require(warmup_edge() == warm_edge, "no gap before the end of the warm-up");
+    decision_at(arrive, nlc_decoder_agent::decision_word(0, INFLIGHT_GROUP / 16, 8'hff), 0);
+    run_until(arrive + 200);
+    expect_outcome(0, WORD_UNDEFINED, arrive);
+    sym_fixed = 0;
+    run(300);
+    require(model.stat_committed == 0 && model.stat_coef_moves == 0, "no update after the reset");
+  endtask
+
+  // ----------------------------------------------------------------
   // Run
   // ----------------------------------------------------------------
 
@@ -909,6 +1101,11 @@ module nlc_slice_tb;
     reset_low       = -1;
     reset_high      = -1;
     first_word_checks = 0;
+    undefined_planned = 0;
+    fifo_was_full   = 0;
+    full_holds      = 0;
+    sym_fixed       = 0;
+    sym_pattern     = '0;
     latency_min     = 1 << 30;
     latency_max     = -1;
     latency_groups  = 0;
@@ -932,11 +1129,15 @@ module nlc_slice_tb;
       "stale":    test_stale();
       "config":   test_config();
       "cancel":   test_cancel();
+      "warmup":   test_warmup();
+      "gradient": test_gradient();
+      "inflight": test_inflight();
       default:    fail({"unknown test ", test_name});
     endcase
 
     require(latency_groups > 0, "LLR groups seen on the ports");
-    require(model.stat_undefined == 0, "no readback of an unwritten entry reached the LMS engine");
+    require(model.stat_undefined == undefined_planned,
+            "no readback of an unwritten entry reached the LMS engine unless planned");
 
     $display("test %s seed %0d: %0d cycles, %0d groups, %0d mismatches, %0d directed words off plan",
              test_name, seed, edge_n + 1, latency_groups, mismatches, scenario_misses);
