@@ -18,12 +18,14 @@ them, the east strip on the right and the south channel below.
 ## Status
 
 The design is not signed off. The RTL, the reference model and the
-testbench exist, and every level has been routed to GDS with its layout
-and timing checks of the sign-off command passing; a whole sign-off run,
-flat timing, DRC, LVS, IR drop and the function checks on netlists are
-still open. The testbench passes every run but takes about 750 s against
-the 40 s that the sign-off command allows, so mutants and coverage cannot
-run yet. The figures below come from the runs named, recorded in runs/.
+testbench exist, and every level has been routed to GDS. On the routed
+partitions and top, the sign-off command's layout, timing, structure,
+crossing, DRC and LVS checks pass where they have been run (runs/); the
+bench, coverage and mutants pass on the slice. Open: a whole sign-off run
+at every level, flat timing across both levels, IR drop and power, the
+scan shift simulation, and RTL freeze. signoff/pending lists each open
+item with its reason. The figures below come from the runs named,
+recorded in runs/.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -38,9 +40,10 @@ run yet. The figures below come from the runs named, recorded in runs/.
 | SLVT share | at most 35% | lane 31.2%, window 2.4%, top 4.0% | layout-1 |
 | Starting utilization | lane 54%, window 58% | 54.0%, 58.0% | place-2 |
 | Channels between partitions | at most 12 um | 12.000 um | place-2 |
-| Bench runs in the sign-off time | 40 s for all runs | about 750 s | bench |
+| Bench runs in the sign-off time | 40 s for all runs | about 1 s for eleven runs | bench-1 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | met; 27 of 30 and 16 of 20 caught, five survivors since answered by tests | bench-1 |
 | Static IR drop | 0.5% partition, 2.0% top | not run | |
-| DRC, LVS | clean | not run | |
+| DRC, LVS | clean | lane and window clean; top not run | layout-1 |
 | Sign-off | SIGNOFF PASS at every level | not run whole | |
 
 ## Layout
@@ -82,3 +85,17 @@ placement, equivalence of the placed lane against its RTL, early
 sign-off of every placed level, the floorplan and scan target checks,
 and the four-state reset check, and ends with a line of passed and failed
 steps.
+
+## Known weaknesses
+
+- A decision word sent before its group's LLRs have left the slice can
+  read an SRAM entry not yet written since reset, in the few edges after
+  the LMS warm-up ends (specification, section 3.7).
+- Two mutants of the first draw change nothing at the ports within the
+  specification and stay uncaught: a clamp bit that a class-1 sum cannot
+  reach, and a mark register whose fault needs a reset shorter than the
+  16-cycle minimum.
+- Hold at FF is met by 7.6 to 8.8 ps only, and flat timing, which reads
+  hold inside a block a few ps worse, has not been run.
+- Insertion delay and skew are estimates from the partitions' views until
+  the flat measurement exists.
