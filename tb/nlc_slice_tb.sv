@@ -319,8 +319,14 @@ module nlc_slice_tb;
     fifo_was_full = model.fifo_words() == FIFO_WORDS;
     @(negedge clk);
     compare_outputs();
-    latency_output();
-    agent.observe(edge_n, llr_valid, llr_mark, llr_data);
+    // Before reset first acts the outputs are undefined (specification,
+    // reset section), so a netlist started from a random state may show
+    // any value there: port latency and the decoder agent start with the
+    // model's knowledge of the outputs.
+    if (model.valid_known) begin
+      latency_output();
+      agent.observe(edge_n, llr_valid, llr_mark, llr_data);
+    end
     drive_link(handshake);
     ready_seen = dec_ready;
     drive_symbols();
