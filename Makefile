@@ -214,6 +214,13 @@ xcheck:
 ci:
 	THREADS=$(THREADS) sh scripts/ci.sh
 
+# SLVT share of each routed level
+.PHONY: cell-share
+cell-share: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
+	status=0; for level in $(LEVELS); do \
+	  python3 scripts/cell_share.py $$level $(BUILD)/$$level/final/$$level.v || status=1; \
+	done; exit $$status
+
 # Floorplan and scan targets of a placed level
 check-floorplan-%: $(BUILD)/%/3_place.odb
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* openroad -exit -no_init scripts/check_floorplan.tcl
@@ -225,4 +232,4 @@ signoff: layout
 	signoff run signoff/nlc_lane.toml -j $(THREADS)
 	signoff run signoff/nlc_window.toml -j $(THREADS)
 	signoff run signoff/nlc_slice.toml -j $(THREADS)
-	$(MAKE) xcheck $(foreach level,$(LEVELS),check-floorplan-$(level))
+	$(MAKE) xcheck cell-share $(foreach level,$(LEVELS),check-floorplan-$(level))
