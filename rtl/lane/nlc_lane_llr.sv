@@ -28,10 +28,10 @@ module nlc_lane_llr
   // ----------------------------------------------------------------
   // The bases v, 2v - T, 2v + T and T - |v| are all sums of v and T, so
   // v R and T R are formed once and the bases are scaled as sums of them.
-  product_t value_scaled_next [4];
-  logic     inner_next        [4];
-  logic     negative_next     [4];
-  product_t thresh_scaled_next;
+  product_t   value_scaled_next [4];
+  logic [3:0] inner_next;
+  logic [3:0] negative_next;
+  product_t   thresh_scaled_next;
 
   always_comb begin
     logic signed [8:0] value;
@@ -49,10 +49,10 @@ module nlc_lane_llr
   // ----------------------------------------------------------------
   // L11 register
   // ----------------------------------------------------------------
-  product_t value_scaled [4];
-  logic     inner        [4];
-  logic     negative     [4];
-  product_t thresh_scaled;
+  product_t   value_scaled [4];
+  logic [3:0] inner;
+  logic [3:0] negative;
+  product_t   thresh_scaled;
 
   always_ff @(posedge clk) begin
     value_scaled  <= value_scaled_next;
