@@ -221,6 +221,13 @@ cell-share: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
 	  python3 scripts/cell_share.py $$level $(BUILD)/$$level/final/$$level.v || status=1; \
 	done; exit $$status
 
+# Routed slice timed flat across both levels, with clock insertion
+# and skew, at every corner and mode
+.PHONY: flat-timing
+flat-timing:
+	FLAT_DIR=$(BUILD)/flat THREADS=$(THREADS) sh scripts/flat_timing.sh \
+	  SS:func SS:shift TT:func FF:func FF:shift
+
 # Floorplan and scan targets of a placed level
 check-floorplan-%: $(BUILD)/%/3_place.odb
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* openroad -exit -no_init scripts/check_floorplan.tcl
@@ -232,4 +239,17 @@ signoff: layout
 	signoff run signoff/nlc_lane.toml -j $(THREADS)
 	signoff run signoff/nlc_window.toml -j $(THREADS)
 	signoff run signoff/nlc_slice.toml -j $(THREADS)
-	$(MAKE) xcheck cell-share $(foreach level,$(LEVELS),check-floorplan-$(level))
+	$(MAKE) xcheck cell-share flat-timing $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# Shift through every scan chain of a routed level. The slice reads
+# the partitions' netlists as well. Nothing is rebuilt.
+SCAN_NETLISTS_nlc_lane   := $(BUILD)/nlc_lane/final/nlc_lane.v
+SCAN_NETLISTS_nlc_window := $(BUILD)/nlc_window/final/nlc_window.v
+SCAN_NETLISTS_nlc_slice  := $(BUILD)/nlc_slice/final/nlc_slice.v \
+                            $(SCAN_NETLISTS_nlc_lane) $(SCAN_NETLISTS_nlc_window)
+
+.PHONY: scan-shift
+scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
+
+scan-shift-%: FORCE
+	THREADS=$(THREADS) sh tools/scan_shift.sh $* $(BUILD)/$*/scan_shift $(SCAN_NETLISTS_$*)
