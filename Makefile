@@ -239,7 +239,7 @@ signoff: layout
 	signoff run signoff/nlc_lane.toml -j $(THREADS)
 	signoff run signoff/nlc_window.toml -j $(THREADS)
 	signoff run signoff/nlc_slice.toml -j $(THREADS)
-	$(MAKE) xcheck cell-share flat-timing $(foreach level,$(LEVELS),check-floorplan-$(level))
+	$(MAKE) xcheck cell-share flat-timing scan-shift $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 # Shift through every scan chain of a routed level. The slice reads
 # the partitions' netlists as well. Nothing is rebuilt.
