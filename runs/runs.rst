@@ -27,8 +27,10 @@ placed cells with taps and the tree excluded; area is standard-cell area.
    layout-1  nlc_lane    route        +28.1    0.0      +8.8    1 edge      0      32,081    4,369.7
    layout-1  nlc_window  route        +35.7    0.0      +8.0    0           0      14,717    2,208.0
    layout-1  nlc_slice   route        +42.2    0.0      +7.6    0           0      15,746    2,315.9
+   flat-1    nlc_slice   flat timing  +35.4    0.0      +8.0    n/a         n/a    n/a       n/a
    ========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
 Hold is the worst of SS and FF after routing. place-2 is the first
-placement on the resized partitions (specification, section 8).
+placement on the resized partitions (specification, section 8). flat-1
+times the routed slice flat across both levels (its record).
