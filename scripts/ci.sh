@@ -34,8 +34,14 @@ step lock signoff lock
 # Function: the slice bench runs once for every level, since both
 # partitions are tested where they stand. The three runs go side by
 # side, since each spends most of its time building the bench.
+# Coverage is judged over the whole RTL at the slice, whose bench
+# reaches every module.
 for level in nlc_slice nlc_lane nlc_window; do
-  signoff run "signoff/$level.toml" --only "${CI_FUNCTION:-lock,design,bench,mutants}" \
+  checks=lock,design,bench,mutants
+  if [ "$level" = nlc_slice ]; then
+    checks=lock,design,bench,coverage,mutants
+  fi
+  signoff run "signoff/$level.toml" --only "${CI_FUNCTION:-$checks}" \
     -j 4 --out "$out/function-$level" >"$out/function-$level.run" 2>&1 &
   eval "pid_$level=\$!"
 done
