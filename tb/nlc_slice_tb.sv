@@ -307,7 +307,11 @@ module nlc_slice_tb;
   // One clock edge
   // ----------------------------------------------------------------
 
-  task automatic tick();
+  // The checks of each clock edge run in one process, so that the
+  // simulator builds them once and not at every call of tick.
+  event ticked;
+
+  always begin : edge_checks
     bit handshake;
     @(posedge clk);
     edge_n++;
@@ -330,6 +334,11 @@ module nlc_slice_tb;
     drive_link(handshake);
     ready_seen = dec_ready;
     drive_symbols();
+    -> ticked;
+  end
+
+  task automatic tick();
+    @(ticked);
   endtask
 
   task automatic run(longint cycles);
