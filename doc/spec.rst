@@ -582,15 +582,41 @@ A lane's west and east pins of one feedthrough bit stand on the same
 track, so the riser across a channel is straight. Partitions route M1 to
 M6 and the top M1 to M7; M7 runs north to south.
 
+8.1 Outline at RTL freeze
+-------------------------
+
+The outlines that the starting utilization gives are fixed with the RTL.
+The table gives each level's die and core as the floorplan check reads
+them from the placed databases.
+
+.. table:: Outlines at RTL freeze
+
+   ==========  ==================  ===========  ==================  ===========  ====================
+   Level       Die (um)            Die (um2)    Core (um)           Core (um2)   Utilization at start
+   ==========  ==================  ===========  ==================  ===========  ====================
+   nlc_lane    78.000 x 112.320    8,760.96     77.976 x 109.890    8,568.8      52.6%
+   nlc_window  30.144 x 112.320    3,385.77     30.132 x 109.890    3,311.2      58.0%
+   nlc_slice   404.160 x 124.590   50,354.3     404.136 x 124.200   50,193.7     14.9% (top cells only)
+   ==========  ==================  ===========  ==================  ===========  ====================
+
+The core of each level starts 0.270 um above its die's south edge.
+
 9 Power grid
 ============
 
-Partitions carry M1 and M2 rails, M5 straps north to south every 5.4 um
-and M6 straps east to west every 10.8 um, which are their supply pins.
-The top adds M7 straps, and M8 and M9 carry power only. Each rail has
-bumps at a 50 um pitch, and each bump feeds the M9 straps over its pad
-footprint. The static IR limit of 2.5% is shared as 0.5% inside a
-partition and 2.0% at the top, with 1.5 mW for each SRAM.
+Partitions carry M1 and M2 rails, M5 straps north to south every 2.7 um
+and M6 straps east to west every 5.4 um, which are their supply pins. The
+SRAM grid has no halo, so the rails of the row below the SRAMs keep
+their vias to M5. The top adds M7 straps every 5.4 um, and M8 and M9
+straps of 1.8 um every 10 um that carry power only. Each rail has bumps
+at a 50 um pitch, the VSS lattice offset by 25 um in x and y from the VDD
+lattice, and each bump feeds the M9 straps of its rail under a 16 um pad.
+The pad size is an assumption of this specification, since the chip's
+bump plan is not given; a smaller pad gives more drop. The static IR
+limit of 2.5% is shared as 0.5% inside a partition and 2.0% at the top,
+with 1.5 mW for each SRAM. The drop along a partition's M6 pins between
+the top's M7 straps is counted at neither level, because each partition
+is fed over its pins as ideal sources.
 
 10 Sizes
 ========

@@ -9,9 +9,11 @@ source flow/partition.tcl
 # Partition views
 # ================================================================
 
+# The views stand beside the slice's own folder in the build tree.
+set views_root [file dirname $build_dir]
 foreach partition {nlc_lane nlc_window} {
-  read_lef            build/$partition/views/$partition.lef
-  read_liberty_corner build/$partition/views/${partition}_%c.lib
+  read_lef            $views_root/$partition/views/$partition.lef
+  read_liberty_corner $views_root/$partition/views/${partition}_%c.lib
 }
 
 # ================================================================
@@ -71,13 +73,22 @@ set east_bands {
 # straps cross everything and land on the partitions' M6 pins; M8
 # and M9 carry power to the bumps, 50 um apart for each rail.
 #
+# About 160 mW enters at 16 VDD or 24 VSS bumps, and most of the drop
+# lies in spreading out from them over M8 and M9, whose sheet is
+# 0.4 ohm a square. Straps of 1.8 um every 10 um cover 36% of each
+# layer and put one or two straps of a rail under each pad. Width
+# stays under 1.805 um, above which a via to M8 needs two cuts, and
+# under M8's maximum of 2 um. M7 has its pairs every 5.4 um, which
+# takes a quarter of its tracks where global routing uses under 1%,
+# and the channels' M5 and M6 straps have the partitions' pitches.
+#
 #   layer  width  spacing  pitch   offset
 set grid_straps {
-  M5     0.120  0.072     5.400   2.700
-  M6     0.288  0.096    10.800   5.400
-  M7     0.544  0.224    10.800   2.700
-  M8     1.600  1.600    25.000  12.500
-  M9     1.600  1.600    25.000  12.500
+  M5     0.120  0.072     2.700   1.350
+  M6     0.288  0.096     5.400   2.700
+  M7     0.544  0.224     5.400   2.700
+  M8     1.800  1.600    10.000   5.000
+  M9     1.800  1.600    10.000   5.000
 }
 
 # ================================================================

@@ -25,13 +25,19 @@ set core_top       110.160
 
 # Rails on M1 and M2 along the rows, M5 straps north-south and M6
 # straps east-west, which are the supply pins. Strap pairs (VSS,
-# VDD) repeat every 20 rows on M5 and every 40 rows on M6. The M6
+# VDD) repeat every 10 rows on M5 and every 20 rows on M6. The M6
 # pitch is the wider one because M6 also carries the window bus.
+#
+# A lane draws about 35 mW from its M6 pins, and most of the drop lies
+# along the M5 straps between two M6 straps of a net, which grows with
+# the current of each M5 strap and the square of the M6 pitch. Half
+# the earlier pitch on both layers (5.4 and 10.8 um) cuts it to about
+# a quarter. The pairs take 14% of the M5 and M6 tracks.
 #
 #   layer  width  spacing  pitch   offset
 set grid_straps {
-  M5     0.120  0.072     5.400   2.700
-  M6     0.288  0.096    10.800   5.400
+  M5     0.120  0.072     2.700   1.350
+  M6     0.288  0.096     5.400   2.700
 }
 
 # ================================================================

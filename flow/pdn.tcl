@@ -39,10 +39,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ================================================================
 
 # The SRAM supply pins are M4 rails across the macro, which the M5
-# straps pass over.
+# straps pass over. The grid takes no halo round the SRAMs: with the
+# placement halo there, the rail on the top edge of the last row below
+# the SRAM row lay on the halo's edge and lost its vias to M5, so it
+# was fed along 18 um of M1 and M2 from the nearest channel.
 if {[llength $sram_row]} {
   define_pdn_grid -name sram -macro -cells {fakeram7_128x64} -voltage_domains CORE \
-    -halo [concat $macro_halo $macro_halo]
+    -halo {0 0 0 0}
   add_pdn_connect -grid sram -layers {M4 M5}
 }
 
