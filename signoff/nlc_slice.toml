@@ -51,6 +51,199 @@ lef  = "build/nlc_window/views/nlc_window.lef"
 gds  = "build/nlc_window/final/nlc_window.gds"
 lib  = { slow = "build/nlc_window/views/nlc_window_ss.lib", typical = "build/nlc_window/views/nlc_window_tt.lib", fast = "build/nlc_window/views/nlc_window_ff.lib" }
 
+[power]
+# Each partition draws the power of its own sign-off run (run ir-1).
+# Both are named here, since the slice's ir check took no power for a
+# partition whose run it could not use.
+macro_mw.nlc_lane   = 35.37
+macro_mw.nlc_window = 6.92
+
+# Bump feed points on M9, written by scripts/bump_sources.py from the final DEF
+sources.VDD = [
+  ["M9", 8.400, 29.295], ["M9", 8.400, 31.295], ["M9", 8.400, 33.295], ["M9", 8.400, 35.295],
+  ["M9", 8.400, 37.295], ["M9", 8.400, 39.295], ["M9", 8.400, 41.295], ["M9", 8.400, 43.295],
+  ["M9", 8.400, 45.295], ["M9", 8.400, 79.295], ["M9", 8.400, 81.295], ["M9", 8.400, 83.295],
+  ["M9", 8.400, 85.295], ["M9", 8.400, 87.295], ["M9", 8.400, 89.295], ["M9", 8.400, 91.295],
+  ["M9", 8.400, 93.295], ["M9", 8.400, 95.295], ["M9", 18.400, 29.295], ["M9", 18.400, 31.295],
+  ["M9", 18.400, 33.295], ["M9", 18.400, 35.295], ["M9", 18.400, 37.295], ["M9", 18.400, 39.295],
+  ["M9", 18.400, 41.295], ["M9", 18.400, 43.295], ["M9", 18.400, 45.295], ["M9", 18.400, 79.295],
+  ["M9", 18.400, 81.295], ["M9", 18.400, 83.295], ["M9", 18.400, 85.295], ["M9", 18.400, 87.295],
+  ["M9", 18.400, 89.295], ["M9", 18.400, 91.295], ["M9", 18.400, 93.295], ["M9", 18.400, 95.295],
+  ["M9", 58.400, 29.295], ["M9", 58.400, 31.295], ["M9", 58.400, 33.295], ["M9", 58.400, 35.295],
+  ["M9", 58.400, 37.295], ["M9", 58.400, 39.295], ["M9", 58.400, 41.295], ["M9", 58.400, 43.295],
+  ["M9", 58.400, 45.295], ["M9", 58.400, 79.295], ["M9", 58.400, 81.295], ["M9", 58.400, 83.295],
+  ["M9", 58.400, 85.295], ["M9", 58.400, 87.295], ["M9", 58.400, 89.295], ["M9", 58.400, 91.295],
+  ["M9", 58.400, 93.295], ["M9", 58.400, 95.295], ["M9", 68.400, 29.295], ["M9", 68.400, 31.295],
+  ["M9", 68.400, 33.295], ["M9", 68.400, 35.295], ["M9", 68.400, 37.295], ["M9", 68.400, 39.295],
+  ["M9", 68.400, 41.295], ["M9", 68.400, 43.295], ["M9", 68.400, 45.295], ["M9", 68.400, 79.295],
+  ["M9", 68.400, 81.295], ["M9", 68.400, 83.295], ["M9", 68.400, 85.295], ["M9", 68.400, 87.295],
+  ["M9", 68.400, 89.295], ["M9", 68.400, 91.295], ["M9", 68.400, 93.295], ["M9", 68.400, 95.295],
+  ["M9", 108.400, 29.295], ["M9", 108.400, 31.295], ["M9", 108.400, 33.295], ["M9", 108.400, 35.295],
+  ["M9", 108.400, 37.295], ["M9", 108.400, 39.295], ["M9", 108.400, 41.295], ["M9", 108.400, 43.295],
+  ["M9", 108.400, 45.295], ["M9", 108.400, 79.295], ["M9", 108.400, 81.295], ["M9", 108.400, 83.295],
+  ["M9", 108.400, 85.295], ["M9", 108.400, 87.295], ["M9", 108.400, 89.295], ["M9", 108.400, 91.295],
+  ["M9", 108.400, 93.295], ["M9", 108.400, 95.295], ["M9", 118.400, 29.295], ["M9", 118.400, 31.295],
+  ["M9", 118.400, 33.295], ["M9", 118.400, 35.295], ["M9", 118.400, 37.295], ["M9", 118.400, 39.295],
+  ["M9", 118.400, 41.295], ["M9", 118.400, 43.295], ["M9", 118.400, 45.295], ["M9", 118.400, 79.295],
+  ["M9", 118.400, 81.295], ["M9", 118.400, 83.295], ["M9", 118.400, 85.295], ["M9", 118.400, 87.295],
+  ["M9", 118.400, 89.295], ["M9", 118.400, 91.295], ["M9", 118.400, 93.295], ["M9", 118.400, 95.295],
+  ["M9", 158.400, 29.295], ["M9", 158.400, 31.295], ["M9", 158.400, 33.295], ["M9", 158.400, 35.295],
+  ["M9", 158.400, 37.295], ["M9", 158.400, 39.295], ["M9", 158.400, 41.295], ["M9", 158.400, 43.295],
+  ["M9", 158.400, 45.295], ["M9", 158.400, 79.295], ["M9", 158.400, 81.295], ["M9", 158.400, 83.295],
+  ["M9", 158.400, 85.295], ["M9", 158.400, 87.295], ["M9", 158.400, 89.295], ["M9", 158.400, 91.295],
+  ["M9", 158.400, 93.295], ["M9", 158.400, 95.295], ["M9", 168.400, 29.295], ["M9", 168.400, 31.295],
+  ["M9", 168.400, 33.295], ["M9", 168.400, 35.295], ["M9", 168.400, 37.295], ["M9", 168.400, 39.295],
+  ["M9", 168.400, 41.295], ["M9", 168.400, 43.295], ["M9", 168.400, 45.295], ["M9", 168.400, 79.295],
+  ["M9", 168.400, 81.295], ["M9", 168.400, 83.295], ["M9", 168.400, 85.295], ["M9", 168.400, 87.295],
+  ["M9", 168.400, 89.295], ["M9", 168.400, 91.295], ["M9", 168.400, 93.295], ["M9", 168.400, 95.295],
+  ["M9", 208.400, 29.295], ["M9", 208.400, 31.295], ["M9", 208.400, 33.295], ["M9", 208.400, 35.295],
+  ["M9", 208.400, 37.295], ["M9", 208.400, 39.295], ["M9", 208.400, 41.295], ["M9", 208.400, 43.295],
+  ["M9", 208.400, 45.295], ["M9", 208.400, 79.295], ["M9", 208.400, 81.295], ["M9", 208.400, 83.295],
+  ["M9", 208.400, 85.295], ["M9", 208.400, 87.295], ["M9", 208.400, 89.295], ["M9", 208.400, 91.295],
+  ["M9", 208.400, 93.295], ["M9", 208.400, 95.295], ["M9", 218.400, 29.295], ["M9", 218.400, 31.295],
+  ["M9", 218.400, 33.295], ["M9", 218.400, 35.295], ["M9", 218.400, 37.295], ["M9", 218.400, 39.295],
+  ["M9", 218.400, 41.295], ["M9", 218.400, 43.295], ["M9", 218.400, 45.295], ["M9", 218.400, 79.295],
+  ["M9", 218.400, 81.295], ["M9", 218.400, 83.295], ["M9", 218.400, 85.295], ["M9", 218.400, 87.295],
+  ["M9", 218.400, 89.295], ["M9", 218.400, 91.295], ["M9", 218.400, 93.295], ["M9", 218.400, 95.295],
+  ["M9", 258.400, 29.295], ["M9", 258.400, 31.295], ["M9", 258.400, 33.295], ["M9", 258.400, 35.295],
+  ["M9", 258.400, 37.295], ["M9", 258.400, 39.295], ["M9", 258.400, 41.295], ["M9", 258.400, 43.295],
+  ["M9", 258.400, 45.295], ["M9", 258.400, 79.295], ["M9", 258.400, 81.295], ["M9", 258.400, 83.295],
+  ["M9", 258.400, 85.295], ["M9", 258.400, 87.295], ["M9", 258.400, 89.295], ["M9", 258.400, 91.295],
+  ["M9", 258.400, 93.295], ["M9", 258.400, 95.295], ["M9", 268.400, 29.295], ["M9", 268.400, 31.295],
+  ["M9", 268.400, 33.295], ["M9", 268.400, 35.295], ["M9", 268.400, 37.295], ["M9", 268.400, 39.295],
+  ["M9", 268.400, 41.295], ["M9", 268.400, 43.295], ["M9", 268.400, 45.295], ["M9", 268.400, 79.295],
+  ["M9", 268.400, 81.295], ["M9", 268.400, 83.295], ["M9", 268.400, 85.295], ["M9", 268.400, 87.295],
+  ["M9", 268.400, 89.295], ["M9", 268.400, 91.295], ["M9", 268.400, 93.295], ["M9", 268.400, 95.295],
+  ["M9", 308.400, 29.295], ["M9", 308.400, 31.295], ["M9", 308.400, 33.295], ["M9", 308.400, 35.295],
+  ["M9", 308.400, 37.295], ["M9", 308.400, 39.295], ["M9", 308.400, 41.295], ["M9", 308.400, 43.295],
+  ["M9", 308.400, 45.295], ["M9", 308.400, 79.295], ["M9", 308.400, 81.295], ["M9", 308.400, 83.295],
+  ["M9", 308.400, 85.295], ["M9", 308.400, 87.295], ["M9", 308.400, 89.295], ["M9", 308.400, 91.295],
+  ["M9", 308.400, 93.295], ["M9", 308.400, 95.295], ["M9", 318.400, 29.295], ["M9", 318.400, 31.295],
+  ["M9", 318.400, 33.295], ["M9", 318.400, 35.295], ["M9", 318.400, 37.295], ["M9", 318.400, 39.295],
+  ["M9", 318.400, 41.295], ["M9", 318.400, 43.295], ["M9", 318.400, 45.295], ["M9", 318.400, 79.295],
+  ["M9", 318.400, 81.295], ["M9", 318.400, 83.295], ["M9", 318.400, 85.295], ["M9", 318.400, 87.295],
+  ["M9", 318.400, 89.295], ["M9", 318.400, 91.295], ["M9", 318.400, 93.295], ["M9", 318.400, 95.295],
+  ["M9", 358.400, 29.295], ["M9", 358.400, 31.295], ["M9", 358.400, 33.295], ["M9", 358.400, 35.295],
+  ["M9", 358.400, 37.295], ["M9", 358.400, 39.295], ["M9", 358.400, 41.295], ["M9", 358.400, 43.295],
+  ["M9", 358.400, 45.295], ["M9", 358.400, 79.295], ["M9", 358.400, 81.295], ["M9", 358.400, 83.295],
+  ["M9", 358.400, 85.295], ["M9", 358.400, 87.295], ["M9", 358.400, 89.295], ["M9", 358.400, 91.295],
+  ["M9", 358.400, 93.295], ["M9", 358.400, 95.295], ["M9", 368.400, 29.295], ["M9", 368.400, 31.295],
+  ["M9", 368.400, 33.295], ["M9", 368.400, 35.295], ["M9", 368.400, 37.295], ["M9", 368.400, 39.295],
+  ["M9", 368.400, 41.295], ["M9", 368.400, 43.295], ["M9", 368.400, 45.295], ["M9", 368.400, 79.295],
+  ["M9", 368.400, 81.295], ["M9", 368.400, 83.295], ["M9", 368.400, 85.295], ["M9", 368.400, 87.295],
+  ["M9", 368.400, 89.295], ["M9", 368.400, 91.295], ["M9", 368.400, 93.295], ["M9", 368.400, 95.295],
+]
+sources.VSS = [
+  ["M9", 35.000, 4.295], ["M9", 35.000, 6.295], ["M9", 35.000, 8.295], ["M9", 35.000, 10.295],
+  ["M9", 35.000, 12.295], ["M9", 35.000, 14.295], ["M9", 35.000, 16.295], ["M9", 35.000, 18.295],
+  ["M9", 35.000, 20.295], ["M9", 35.000, 54.295], ["M9", 35.000, 56.295], ["M9", 35.000, 58.295],
+  ["M9", 35.000, 60.295], ["M9", 35.000, 62.295], ["M9", 35.000, 64.295], ["M9", 35.000, 66.295],
+  ["M9", 35.000, 68.295], ["M9", 35.000, 70.295], ["M9", 35.000, 104.295], ["M9", 35.000, 106.295],
+  ["M9", 35.000, 108.295], ["M9", 35.000, 110.295], ["M9", 35.000, 112.295], ["M9", 35.000, 114.295],
+  ["M9", 35.000, 116.295], ["M9", 35.000, 118.295], ["M9", 35.000, 120.295], ["M9", 45.000, 4.295],
+  ["M9", 45.000, 6.295], ["M9", 45.000, 8.295], ["M9", 45.000, 10.295], ["M9", 45.000, 12.295],
+  ["M9", 45.000, 14.295], ["M9", 45.000, 16.295], ["M9", 45.000, 18.295], ["M9", 45.000, 20.295],
+  ["M9", 45.000, 54.295], ["M9", 45.000, 56.295], ["M9", 45.000, 58.295], ["M9", 45.000, 60.295],
+  ["M9", 45.000, 62.295], ["M9", 45.000, 64.295], ["M9", 45.000, 66.295], ["M9", 45.000, 68.295],
+  ["M9", 45.000, 70.295], ["M9", 45.000, 104.295], ["M9", 45.000, 106.295], ["M9", 45.000, 108.295],
+  ["M9", 45.000, 110.295], ["M9", 45.000, 112.295], ["M9", 45.000, 114.295], ["M9", 45.000, 116.295],
+  ["M9", 45.000, 118.295], ["M9", 45.000, 120.295], ["M9", 85.000, 4.295], ["M9", 85.000, 6.295],
+  ["M9", 85.000, 8.295], ["M9", 85.000, 10.295], ["M9", 85.000, 12.295], ["M9", 85.000, 14.295],
+  ["M9", 85.000, 16.295], ["M9", 85.000, 18.295], ["M9", 85.000, 20.295], ["M9", 85.000, 54.295],
+  ["M9", 85.000, 56.295], ["M9", 85.000, 58.295], ["M9", 85.000, 60.295], ["M9", 85.000, 62.295],
+  ["M9", 85.000, 64.295], ["M9", 85.000, 66.295], ["M9", 85.000, 68.295], ["M9", 85.000, 70.295],
+  ["M9", 85.000, 104.295], ["M9", 85.000, 106.295], ["M9", 85.000, 108.295], ["M9", 85.000, 110.295],
+  ["M9", 85.000, 112.295], ["M9", 85.000, 114.295], ["M9", 85.000, 116.295], ["M9", 85.000, 118.295],
+  ["M9", 85.000, 120.295], ["M9", 95.000, 4.295], ["M9", 95.000, 6.295], ["M9", 95.000, 8.295],
+  ["M9", 95.000, 10.295], ["M9", 95.000, 12.295], ["M9", 95.000, 14.295], ["M9", 95.000, 16.295],
+  ["M9", 95.000, 18.295], ["M9", 95.000, 20.295], ["M9", 95.000, 54.295], ["M9", 95.000, 56.295],
+  ["M9", 95.000, 58.295], ["M9", 95.000, 60.295], ["M9", 95.000, 62.295], ["M9", 95.000, 64.295],
+  ["M9", 95.000, 66.295], ["M9", 95.000, 68.295], ["M9", 95.000, 70.295], ["M9", 95.000, 104.295],
+  ["M9", 95.000, 106.295], ["M9", 95.000, 108.295], ["M9", 95.000, 110.295], ["M9", 95.000, 112.295],
+  ["M9", 95.000, 114.295], ["M9", 95.000, 116.295], ["M9", 95.000, 118.295], ["M9", 95.000, 120.295],
+  ["M9", 135.000, 4.295], ["M9", 135.000, 6.295], ["M9", 135.000, 8.295], ["M9", 135.000, 10.295],
+  ["M9", 135.000, 12.295], ["M9", 135.000, 14.295], ["M9", 135.000, 16.295], ["M9", 135.000, 18.295],
+  ["M9", 135.000, 20.295], ["M9", 135.000, 54.295], ["M9", 135.000, 56.295], ["M9", 135.000, 58.295],
+  ["M9", 135.000, 60.295], ["M9", 135.000, 62.295], ["M9", 135.000, 64.295], ["M9", 135.000, 66.295],
+  ["M9", 135.000, 68.295], ["M9", 135.000, 70.295], ["M9", 135.000, 104.295], ["M9", 135.000, 106.295],
+  ["M9", 135.000, 108.295], ["M9", 135.000, 110.295], ["M9", 135.000, 112.295], ["M9", 135.000, 114.295],
+  ["M9", 135.000, 116.295], ["M9", 135.000, 118.295], ["M9", 135.000, 120.295], ["M9", 145.000, 4.295],
+  ["M9", 145.000, 6.295], ["M9", 145.000, 8.295], ["M9", 145.000, 10.295], ["M9", 145.000, 12.295],
+  ["M9", 145.000, 14.295], ["M9", 145.000, 16.295], ["M9", 145.000, 18.295], ["M9", 145.000, 20.295],
+  ["M9", 145.000, 54.295], ["M9", 145.000, 56.295], ["M9", 145.000, 58.295], ["M9", 145.000, 60.295],
+  ["M9", 145.000, 62.295], ["M9", 145.000, 64.295], ["M9", 145.000, 66.295], ["M9", 145.000, 68.295],
+  ["M9", 145.000, 70.295], ["M9", 145.000, 104.295], ["M9", 145.000, 106.295], ["M9", 145.000, 108.295],
+  ["M9", 145.000, 110.295], ["M9", 145.000, 112.295], ["M9", 145.000, 114.295], ["M9", 145.000, 116.295],
+  ["M9", 145.000, 118.295], ["M9", 145.000, 120.295], ["M9", 185.000, 4.295], ["M9", 185.000, 6.295],
+  ["M9", 185.000, 8.295], ["M9", 185.000, 10.295], ["M9", 185.000, 12.295], ["M9", 185.000, 14.295],
+  ["M9", 185.000, 16.295], ["M9", 185.000, 18.295], ["M9", 185.000, 20.295], ["M9", 185.000, 54.295],
+  ["M9", 185.000, 56.295], ["M9", 185.000, 58.295], ["M9", 185.000, 60.295], ["M9", 185.000, 62.295],
+  ["M9", 185.000, 64.295], ["M9", 185.000, 66.295], ["M9", 185.000, 68.295], ["M9", 185.000, 70.295],
+  ["M9", 185.000, 104.295], ["M9", 185.000, 106.295], ["M9", 185.000, 108.295], ["M9", 185.000, 110.295],
+  ["M9", 185.000, 112.295], ["M9", 185.000, 114.295], ["M9", 185.000, 116.295], ["M9", 185.000, 118.295],
+  ["M9", 185.000, 120.295], ["M9", 195.000, 4.295], ["M9", 195.000, 6.295], ["M9", 195.000, 8.295],
+  ["M9", 195.000, 10.295], ["M9", 195.000, 12.295], ["M9", 195.000, 14.295], ["M9", 195.000, 16.295],
+  ["M9", 195.000, 18.295], ["M9", 195.000, 20.295], ["M9", 195.000, 54.295], ["M9", 195.000, 56.295],
+  ["M9", 195.000, 58.295], ["M9", 195.000, 60.295], ["M9", 195.000, 62.295], ["M9", 195.000, 64.295],
+  ["M9", 195.000, 66.295], ["M9", 195.000, 68.295], ["M9", 195.000, 70.295], ["M9", 195.000, 104.295],
+  ["M9", 195.000, 106.295], ["M9", 195.000, 108.295], ["M9", 195.000, 110.295], ["M9", 195.000, 112.295],
+  ["M9", 195.000, 114.295], ["M9", 195.000, 116.295], ["M9", 195.000, 118.295], ["M9", 195.000, 120.295],
+  ["M9", 235.000, 4.295], ["M9", 235.000, 6.295], ["M9", 235.000, 8.295], ["M9", 235.000, 10.295],
+  ["M9", 235.000, 12.295], ["M9", 235.000, 14.295], ["M9", 235.000, 16.295], ["M9", 235.000, 18.295],
+  ["M9", 235.000, 20.295], ["M9", 235.000, 54.295], ["M9", 235.000, 56.295], ["M9", 235.000, 58.295],
+  ["M9", 235.000, 60.295], ["M9", 235.000, 62.295], ["M9", 235.000, 64.295], ["M9", 235.000, 66.295],
+  ["M9", 235.000, 68.295], ["M9", 235.000, 70.295], ["M9", 235.000, 104.295], ["M9", 235.000, 106.295],
+  ["M9", 235.000, 108.295], ["M9", 235.000, 110.295], ["M9", 235.000, 112.295], ["M9", 235.000, 114.295],
+  ["M9", 235.000, 116.295], ["M9", 235.000, 118.295], ["M9", 235.000, 120.295], ["M9", 245.000, 4.295],
+  ["M9", 245.000, 6.295], ["M9", 245.000, 8.295], ["M9", 245.000, 10.295], ["M9", 245.000, 12.295],
+  ["M9", 245.000, 14.295], ["M9", 245.000, 16.295], ["M9", 245.000, 18.295], ["M9", 245.000, 20.295],
+  ["M9", 245.000, 54.295], ["M9", 245.000, 56.295], ["M9", 245.000, 58.295], ["M9", 245.000, 60.295],
+  ["M9", 245.000, 62.295], ["M9", 245.000, 64.295], ["M9", 245.000, 66.295], ["M9", 245.000, 68.295],
+  ["M9", 245.000, 70.295], ["M9", 245.000, 104.295], ["M9", 245.000, 106.295], ["M9", 245.000, 108.295],
+  ["M9", 245.000, 110.295], ["M9", 245.000, 112.295], ["M9", 245.000, 114.295], ["M9", 245.000, 116.295],
+  ["M9", 245.000, 118.295], ["M9", 245.000, 120.295], ["M9", 285.000, 4.295], ["M9", 285.000, 6.295],
+  ["M9", 285.000, 8.295], ["M9", 285.000, 10.295], ["M9", 285.000, 12.295], ["M9", 285.000, 14.295],
+  ["M9", 285.000, 16.295], ["M9", 285.000, 18.295], ["M9", 285.000, 20.295], ["M9", 285.000, 54.295],
+  ["M9", 285.000, 56.295], ["M9", 285.000, 58.295], ["M9", 285.000, 60.295], ["M9", 285.000, 62.295],
+  ["M9", 285.000, 64.295], ["M9", 285.000, 66.295], ["M9", 285.000, 68.295], ["M9", 285.000, 70.295],
+  ["M9", 285.000, 104.295], ["M9", 285.000, 106.295], ["M9", 285.000, 108.295], ["M9", 285.000, 110.295],
+  ["M9", 285.000, 112.295], ["M9", 285.000, 114.295], ["M9", 285.000, 116.295], ["M9", 285.000, 118.295],
+  ["M9", 285.000, 120.295], ["M9", 295.000, 4.295], ["M9", 295.000, 6.295], ["M9", 295.000, 8.295],
+  ["M9", 295.000, 10.295], ["M9", 295.000, 12.295], ["M9", 295.000, 14.295], ["M9", 295.000, 16.295],
+  ["M9", 295.000, 18.295], ["M9", 295.000, 20.295], ["M9", 295.000, 54.295], ["M9", 295.000, 56.295],
+  ["M9", 295.000, 58.295], ["M9", 295.000, 60.295], ["M9", 295.000, 62.295], ["M9", 295.000, 64.295],
+  ["M9", 295.000, 66.295], ["M9", 295.000, 68.295], ["M9", 295.000, 70.295], ["M9", 295.000, 104.295],
+  ["M9", 295.000, 106.295], ["M9", 295.000, 108.295], ["M9", 295.000, 110.295], ["M9", 295.000, 112.295],
+  ["M9", 295.000, 114.295], ["M9", 295.000, 116.295], ["M9", 295.000, 118.295], ["M9", 295.000, 120.295],
+  ["M9", 335.000, 4.295], ["M9", 335.000, 6.295], ["M9", 335.000, 8.295], ["M9", 335.000, 10.295],
+  ["M9", 335.000, 12.295], ["M9", 335.000, 14.295], ["M9", 335.000, 16.295], ["M9", 335.000, 18.295],
+  ["M9", 335.000, 20.295], ["M9", 335.000, 54.295], ["M9", 335.000, 56.295], ["M9", 335.000, 58.295],
+  ["M9", 335.000, 60.295], ["M9", 335.000, 62.295], ["M9", 335.000, 64.295], ["M9", 335.000, 66.295],
+  ["M9", 335.000, 68.295], ["M9", 335.000, 70.295], ["M9", 335.000, 104.295], ["M9", 335.000, 106.295],
+  ["M9", 335.000, 108.295], ["M9", 335.000, 110.295], ["M9", 335.000, 112.295], ["M9", 335.000, 114.295],
+  ["M9", 335.000, 116.295], ["M9", 335.000, 118.295], ["M9", 335.000, 120.295], ["M9", 345.000, 4.295],
+  ["M9", 345.000, 6.295], ["M9", 345.000, 8.295], ["M9", 345.000, 10.295], ["M9", 345.000, 12.295],
+  ["M9", 345.000, 14.295], ["M9", 345.000, 16.295], ["M9", 345.000, 18.295], ["M9", 345.000, 20.295],
+  ["M9", 345.000, 54.295], ["M9", 345.000, 56.295], ["M9", 345.000, 58.295], ["M9", 345.000, 60.295],
+  ["M9", 345.000, 62.295], ["M9", 345.000, 64.295], ["M9", 345.000, 66.295], ["M9", 345.000, 68.295],
+  ["M9", 345.000, 70.295], ["M9", 345.000, 104.295], ["M9", 345.000, 106.295], ["M9", 345.000, 108.295],
+  ["M9", 345.000, 110.295], ["M9", 345.000, 112.295], ["M9", 345.000, 114.295], ["M9", 345.000, 116.295],
+  ["M9", 345.000, 118.295], ["M9", 345.000, 120.295], ["M9", 385.000, 4.295], ["M9", 385.000, 6.295],
+  ["M9", 385.000, 8.295], ["M9", 385.000, 10.295], ["M9", 385.000, 12.295], ["M9", 385.000, 14.295],
+  ["M9", 385.000, 16.295], ["M9", 385.000, 18.295], ["M9", 385.000, 20.295], ["M9", 385.000, 54.295],
+  ["M9", 385.000, 56.295], ["M9", 385.000, 58.295], ["M9", 385.000, 60.295], ["M9", 385.000, 62.295],
+  ["M9", 385.000, 64.295], ["M9", 385.000, 66.295], ["M9", 385.000, 68.295], ["M9", 385.000, 70.295],
+  ["M9", 385.000, 104.295], ["M9", 385.000, 106.295], ["M9", 385.000, 108.295], ["M9", 385.000, 110.295],
+  ["M9", 385.000, 112.295], ["M9", 385.000, 114.295], ["M9", 385.000, 116.295], ["M9", 385.000, 118.295],
+  ["M9", 385.000, 120.295], ["M9", 395.000, 4.295], ["M9", 395.000, 6.295], ["M9", 395.000, 8.295],
+  ["M9", 395.000, 10.295], ["M9", 395.000, 12.295], ["M9", 395.000, 14.295], ["M9", 395.000, 16.295],
+  ["M9", 395.000, 18.295], ["M9", 395.000, 20.295], ["M9", 395.000, 54.295], ["M9", 395.000, 56.295],
+  ["M9", 395.000, 58.295], ["M9", 395.000, 60.295], ["M9", 395.000, 62.295], ["M9", 395.000, 64.295],
+  ["M9", 395.000, 66.295], ["M9", 395.000, 68.295], ["M9", 395.000, 70.295], ["M9", 395.000, 104.295],
+  ["M9", 395.000, 106.295], ["M9", 395.000, 108.295], ["M9", 395.000, 110.295], ["M9", 395.000, 112.295],
+  ["M9", 395.000, 114.295], ["M9", 395.000, 116.295], ["M9", 395.000, 118.295], ["M9", 395.000, 120.295],
+]
+
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rst_n"]
@@ -68,3 +261,9 @@ name    = "floorplan_column_shift"
 patch   = "tests/faults/floorplan_column_shift.patch"
 command = "make check-floorplan-nlc_slice THREADS=2"
 says    = "FAIL channels"
+
+[[fault]]
+name    = "ir_sum_window_over"
+patch   = "tests/faults/ir_sum_window_over.patch"
+command = "python3 scripts/ir_sum.py --lane tests/cases/ir_sum/nlc_lane --window tests/cases/ir_sum/nlc_window --slice tests/cases/ir_sum/nlc_slice"
+says    = "IR SUM FAIL"
