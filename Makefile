@@ -240,6 +240,8 @@ signoff: layout
 	signoff run signoff/nlc_window.toml -j $(THREADS)
 	signoff run signoff/nlc_slice.toml -j $(THREADS)
 	$(MAKE) xcheck cell-share flat-timing scan-shift $(foreach level,$(LEVELS),check-floorplan-$(level))
+	python3 scripts/ir_sum.py --lane $(BUILD)/signoff/nlc_lane --window $(BUILD)/signoff/nlc_window \
+	  --slice $(BUILD)/signoff/nlc_slice
 
 # Shift through every scan chain of a routed level. The slice reads
 # the partitions' netlists as well. Nothing is rebuilt.
