@@ -36,8 +36,11 @@ top = layout.top_cell()
 # ================================================================
 
 # Each cell that the DEF reader drew from its LEF is emptied and
-# drawn again from its own layout. A cell with no layout, such as
-# the SRAM, keeps its LEF pins.
+# drawn again from its own layout. The SRAM has no layout in the kit,
+# so its cell is left empty for the memory's own layout to be merged
+# at the chip. Its LEF pins are 24 nm squares 24 nm from its supply
+# rails, and drawn as metal they would break the M4 width and end
+# spacing rules where no real metal stands.
 drawn = set()
 for path in layouts.split():
     source = pya.Layout()
@@ -47,6 +50,11 @@ for path in layouts.split():
 for name in sorted(drawn):
     if layout.has_cell(name) and name != top.name:
         layout.cell(name).clear()
+
+for cell in layout.each_cell():
+    if cell.name.startswith("fakeram7_"):
+        cell.clear()
+        drawn.add(cell.name)
 
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell

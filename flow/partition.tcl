@@ -34,9 +34,15 @@ set core_top       110.160
 # the earlier pitch on both layers (5.4 and 10.8 um) cuts it to about
 # a quarter. The pairs take 14% of the M5 and M6 tracks.
 #
+# The M5 pairs stand clear of the SRAMs' pin edges (lane x of 16.72,
+# 33.696 and 61.256 um, 0.52, 1.296 and 1.856 um after each 2.7 um).
+# At an offset of 1.35 um a VSS strap crossed the middle SRAM's west
+# edge, and its via to the SRAM's M4 rail stood closer than the 40 nm
+# end spacing of M4 to the ends of the pin wires.
+#
 #   layer  width  spacing  pitch   offset
 set grid_straps {
-  M5     0.120  0.072     2.700   1.350
+  M5     0.120  0.072     2.700   0.850
   M6     0.288  0.096     5.400   2.700
 }
 
