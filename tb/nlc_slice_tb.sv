@@ -824,11 +824,54 @@ module nlc_slice_tb;
     expect_outcome(label, offset <= COMMIT_DELAY ? WORD_CANCELLED : WORD_COMMITTED, arrive);
   endtask
 
+  // Every component within 8 of a rounding step of its level or outer
+  // base at T = 40 and R = 2047
+  localparam logic [GROUP_W-1:0] ROUNDING_GROUP = {
+    -8'sd47, -8'sd45, -8'sd43, -8'sd41,
+    8'sd33,  8'sd35,  8'sd37,  8'sd39,
+    -8'sd41, 8'sd39,  -8'sd45, 8'sd35,
+    8'sd37,  -8'sd43, 8'sd33,  -8'sd47
+  };
+
+  // Updates after word `first` that take the class 1 imaginary
+  // accumulator below its limit, replayed from the written -512
+  function automatic int negative_saturations(int first);
+    longint accumulator;
+    int count;
+    accumulator = -(longint'(1) <<< 23);
+    count = 0;
+    for (int i = first; i < model.words.size(); i++) begin
+      if (model.words[i].outcome != WORD_COMMITTED) continue;
+      accumulator -= model.words[i].gq[1] >>> model.words[i].shift;
+      if (accumulator < -(longint'(1) <<< 23)) begin
+        accumulator = -(longint'(1) <<< 23);
+        count++;
+      end
+      if (accumulator > (longint'(1) <<< 23) - 1) accumulator = (longint'(1) <<< 23) - 1;
+    end
+    return count;
+  endfunction
+
   task automatic test_config();
+    int first_update;
     watchdog(8000);
     agent.delay_low  = 20;
     agent.delay_high = 300;
     power_up(16);
+
+    // Odd noise variance with zero coefficients. N = 2049 gives R = 2047,
+    // so bit 3 of v R is set and, with T = 40, the level and outer bases
+    // of these components land within 8 of a rounding step.
+    write_config(ADDRESS_THRESHOLD, 24'd40);
+    write_config(ADDRESS_NOISE, 24'd2049);
+    sym_fixed   = 1;
+    sym_pattern = ROUNDING_GROUP;
+    run(80);
+    write_config(ADDRESS_THRESHOLD, 24'd64);
+    write_config(ADDRESS_NOISE, 24'd2048);
+    sym_fixed = 0;
+    run(40);
+
     random_coefficients(20);
     write_config(ADDRESS_LMS, lms_data(1, 0));
     run(200);
@@ -859,7 +902,7 @@ module nlc_slice_tb;
     run(200);
 
     // LMS disabled for a while once readbacks are used
-    run_until(2300);
+    run_until(2450);
     write_config(ADDRESS_LMS, lms_data(0, 0));
     run(150);
     write_config(ADDRESS_LMS, lms_data(1, 0));
@@ -868,6 +911,21 @@ module nlc_slice_tb;
     // Disable in each edge of an update, and one edge after it
     for (int offset = 1; offset <= COMMIT_DELAY + 1; offset++) lms_disable_case(offset, offset);
     run(100);
+
+    // Class 1 alone, at the most negative imaginary coefficient, so that
+    // an update with a positive gradient after the hold-off must hold the
+    // accumulator at its limit
+    random_percent = 60;
+    for (int c = 0; c < K; c++) write_config(6'(c), coef_data(0, c == 1 ? -512 : 0));
+    wait_links_drained();
+    for (int i = 0; i < 200 && model.coefficient(1, 1) != -512; i++) tick();
+    require(model.coefficient(1, 1) == -512, "class 1 written at its limit");
+    first_update = model.words.size();
+    run_until(model.coef_write_edge() + HOLDOFF_EDGES + 400);
+    random_percent = 3;
+    run(50);
+    require(negative_saturations(first_update) > 0,
+            "an update that saturates the class 1 imaginary accumulator");
 
     require(model.stat_switch_scale >= 3, "LLR scale switch-overs checked");
     require(model.stat_switch_thresh >= 3, "threshold switch-overs checked");
