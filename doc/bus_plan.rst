@@ -47,8 +47,8 @@ the register that uses it.
    Readback        payload + 11           feedthrough      M4     cj to c0               j+1 from lane j
                                           westward
    Link words      33                     south channel,   M6,    below c3 to below c0   3-j to lane j, 4 to the
-                                          plain wiring     M5                            window
-                                                           risers
+                                          plain wiring,    M5                            window
+                                          M5 risers
    ==============  =====================  ===============  =====  =====================  =======================
 
 The window bus is 416 bits wide only at c0. Each lane passes on the 408

@@ -538,12 +538,12 @@ therefore resized, and the slice kept its aspect ratio near 3:1 and its
 
 .. table:: Partition sizing
 
-   ==========  ===============  ===============  ===========  ===========
-   Partition   Cell area (um2)  SRAM area (um2)  Core (um)    Utilization
-   ==========  ===============  ===============  ===========  ===========
-   nlc_lane    3,925            1,083            78 x 109.9   54.0%
+   ==========  ===============  ===============  ============  ===========
+   Partition   Cell area (um2)  SRAM area (um2)  Core (um)     Utilization
+   ==========  ===============  ===============  ============  ===========
+   nlc_lane    3,925            1,083            78 x 109.9    54.0%
    nlc_window  1,920            0                30.1 x 109.9  58.0%
-   ==========  ===============  ===============  ===========  ===========
+   ==========  ===============  ===============  ============  ===========
 
 .. table:: Floorplan regions
 

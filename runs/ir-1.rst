@@ -124,7 +124,7 @@ With the fault patch of the sum's test reports applied (the window at
    IR SUM FAIL: 2.570% is over 2.5%
 
 5 Open and not checked
-=====================
+======================
 
 The slice's routing check passed on the new grid. Its drc check failed
 on two M4 rules, 60 markers of M4.S.2 and 12 of M4.W.5, all at the west

@@ -14,23 +14,32 @@ placed cells with taps and the tree excluded; area is standard-cell area.
 
 .. table:: Runs
 
-   ========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
-   Run       Level       Stage        WNS ps   TNS ps   Hold    Overflow    DRC    Cells     Area um2
-   ========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
-   synth-k   all         synthesis    n/a      n/a      n/a     n/a         n/a    see rec.  n/a
-   place-1   nlc_lane    placement    -5.4     -5.4     n/c     n/r         n/r    28,042    3,993.0
-   place-1   nlc_window  placement    +72.8    0.0      n/c     n/r         n/r    11,960    1,965.1
-   place-1   nlc_slice   placement    +100.9   0.0      n/c     n/r         n/r    14,538    2,319.8
-   place-2   nlc_lane    placement    +4.8     0.0      n/c     n/r         n/r    27,952    4,024.3
-   place-2   nlc_window  placement    +43.5    0.0      n/c     n/r         n/r    11,967    1,962.2
-   place-2   nlc_slice   placement    +91.5    0.0      n/c     n/r         n/r    10,720    1,910.1
-   layout-1  nlc_lane    route        +28.1    0.0      +8.8    1 edge      0      32,081    4,369.7
-   layout-1  nlc_window  route        +35.7    0.0      +8.0    0           0      14,717    2,208.0
-   layout-1  nlc_slice   route        +42.2    0.0      +7.6    0           0      15,746    2,315.9
-   flat-1    nlc_slice   flat timing  +35.4    0.0      +8.0    n/a         n/a    n/a       n/a
-   ========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
+   =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
+   Run        Level       Stage        WNS ps   TNS ps   Hold    Overflow    DRC    Cells     Area um2
+   =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
+   synth-k    all         synthesis    n/a      n/a      n/a     n/a         n/a    see rec.  n/a
+   place-1    nlc_lane    placement    -5.4     -5.4     n/c     n/r         n/r    28,042    3,993.0
+   place-1    nlc_window  placement    +72.8    0.0      n/c     n/r         n/r    11,960    1,965.1
+   place-1    nlc_slice   placement    +100.9   0.0      n/c     n/r         n/r    14,538    2,319.8
+   place-2    nlc_lane    placement    +4.8     0.0      n/c     n/r         n/r    27,952    4,024.3
+   place-2    nlc_window  placement    +43.5    0.0      n/c     n/r         n/r    11,967    1,962.2
+   place-2    nlc_slice   placement    +91.5    0.0      n/c     n/r         n/r    10,720    1,910.1
+   layout-1   nlc_lane    route        +28.1    0.0      +8.8    1 edge      0      32,081    4,369.7
+   layout-1   nlc_window  route        +35.7    0.0      +8.0    0           0      14,717    2,208.0
+   layout-1   nlc_slice   route        +42.2    0.0      +7.6    0           0      15,746    2,315.9
+   flat-1     nlc_slice   flat timing  +35.4    0.0      +8.0    n/a         n/a    n/a       n/a
+   flat-2     nlc_slice   flat timing  +28.2    0.0      +8.5    n/a         n/a    n/a       n/a
+   signoff-2  nlc_lane    sign-off     +38.3    0.0      +7.7    n/a         0      32,583    4,423.5
+   signoff-2  nlc_window  sign-off     +49.1    0.0      +8.3    n/a         0      14,782    2,216.2
+   signoff-2  nlc_slice   sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
+   =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
 Hold is the worst of SS and FF after routing. place-2 is the first
 placement on the resized partitions (specification, section 8). flat-1
 times the routed slice flat across both levels (its record).
+
+runs/signoff.csv is written by ``signoff run LEVEL --record`` and holds
+the figures of run signoff-2, against which the sign-off command's record
+check compares later runs. runs/excerpts/ holds the check lines of each
+whole sign-off run.
