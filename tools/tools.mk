@@ -55,6 +55,13 @@ eqcheck-%: place-%
 	@mkdir -p $(BUILD)/$*/eqcheck
 	$(call eqcheck_run,$*,$(BUILD)/$*/eqcheck,)
 
+# Names that the rest of the project uses
+equivalence-%: eqcheck-%
+	@true
+
+equivalence-fault-%: eqcheck-fault-%
+	@true
+
 eqcheck-fault-%: place-%
 	@mkdir -p $(BUILD)/$*/eqcheck_fault
 	$(call eqcheck_run,$*,$(BUILD)/$*/eqcheck_fault,--plant)
