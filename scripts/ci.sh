@@ -57,7 +57,7 @@ done
 
 # Flow through global placement, then equivalence of the placed lane
 step flow make flow THREADS="$threads"
-step eqcheck-nlc_lane make eqcheck-nlc_lane THREADS="$threads"
+step equivalence-nlc_lane make equivalence-nlc_lane THREADS="$threads"
 
 # Constraints and taps of every placed level
 for level in nlc_lane nlc_window nlc_slice; do
