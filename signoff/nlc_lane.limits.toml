@@ -28,3 +28,8 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 78.000 x 112.320 um, 8,760.96 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 8761

@@ -71,3 +71,8 @@ max    = 25
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max    = 0
+
+# Outline at RTL freeze: 404.160 x 124.590 um, 50,354.29 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 50355

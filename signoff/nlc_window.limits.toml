@@ -25,3 +25,8 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: 30.144 x 112.320 um, 3,385.77 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 3386
