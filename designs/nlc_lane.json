@@ -48,6 +48,7 @@
       "tb/nlc_slice_tb.sv"
     ],
     "inc": [],
+    "timescale": "1ns/100fs",
     "data": [],
     "seconds": 40,
     "plusargs": [
