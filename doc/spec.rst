@@ -527,23 +527,35 @@ to west. The partitions stand as full-height columns, 112.32 um high, on a
 south channel, west to east in data-flow order, with 12 um channels
 between them. North and south edges carry no pins.
 
-The partition widths follow from the starting utilization of the
-specification (54% in the lanes, 58% in the window partition), measured
-as cell area over the core less the SRAMs, with the synthesized netlists.
-At the plan's first outline (lanes 68 x 108 um, window 40 x 108 um) the
-lane started at 64% and the window at 46%, since the lane came out 12%
-larger and the window 42% smaller than estimated. The partitions were
-therefore resized, and the slice kept its aspect ratio near 3:1 and its
-12 um channels.
+Starting utilization is the standard-cell area of the scan-swapped
+netlist at the floorplan stage over the area of the placement rows less
+the SRAM outlines. Taps, the clock tree and repair buffers are not yet
+counted. The floorplan check reads it from each partition's floorplan
+database.
 
-.. table:: Partition sizing
+The lane's width is set by its SRAM row. Three SRAMs of 16.72 um, a
+shared 17.0 um access channel and a 10.8 um channel at the east SRAM
+give 77.96 um, which the 48 nm pitch of M4 and M5 rounds up to a die of
+78.000 um. The rows, a whole number of 0.216 um sites, span 77.976 um
+of it. The column height of 112.32 um (407
+rows) was chosen at the resize from the first outline (lanes 68 x 108 um,
+window 40 x 108 um, where the lane started at 64% and the window at
+46%), when the floorplan stage read 54.0% for the lane. The window's
+width of 30.144 um then follows from its 58% at the same height. On the
+netlist at RTL freeze the same outline reads 52.6% for the lane, and the
+outline was kept, so the lane starts 1.4 points below the 54% of the
+requirements, within the floorplan check's tolerance of 3 points. The
+lane cannot be narrower than its SRAM row, and a lower column would need
+a new outline after the freeze.
 
-   ==========  ===============  ===============  ============  ===========
-   Partition   Cell area (um2)  SRAM area (um2)  Core (um)     Utilization
-   ==========  ===============  ===============  ============  ===========
-   nlc_lane    3,925            1,083            78 x 109.9    54.0%
-   nlc_window  1,920            0                30.1 x 109.9  58.0%
-   ==========  ===============  ===============  ============  ===========
+.. table:: Partition sizing at RTL freeze
+
+   ==========  ===============  ===============  ==================  ===========
+   Partition   Cell area (um2)  SRAM area (um2)  Rows (um)           Utilization
+   ==========  ===============  ===============  ==================  ===========
+   nlc_lane    3,939.8          1,083.5          77.976 x 109.890    52.6%
+   nlc_window  1,919.1          0                30.132 x 109.890    58.0%
+   ==========  ===============  ===============  ==================  ===========
 
 .. table:: Floorplan regions
 
