@@ -10,80 +10,338 @@ Plainview-NLC slice: integration
 1 Placement in the DSP
 ======================
 
-The slice is a hard block of 404.16 um by 124.59 um. It is placed with its long
-side east to west, between the carrier-recovery slice on the west and the
-decoder's link on the east. The north and south edges abut sibling slices
-and carry no pins, so 32 slices stack north to south without channels.
+The slice is a hard block of 404.16 um by 124.59 um. It is placed with its
+long side east to west, with the stage that sends the soft symbols on the
+west and the decoder on the east. The north and south edges carry no pins,
+so 32 slices stack north to south without channels, 3,986.88 um in all.
+Every slice is placed in the same orientation, the one that the layout
+was signed off in, and is never mirrored east to west.
+
+The edges carry the following.
 
 .. table:: Edges
 
    =====  ===================================================================
    Edge   Contents
    =====  ===================================================================
-   west   sym_valid and sym_data, on M6 and M4 tracks that line up with the
-          window partition's pins across a 2 um margin
+   west   sym_valid and sym_data, facing the window partition's pins across
+          the 2 um west margin
    east   llr_valid, llr_mark, llr_data, the link (dec_valid, dec_data,
           dec_ready), clk, rst_n and the scan ports
-   north  none
-   south  none
+   north  none, abuts the next slice (section 8)
+   south  none, abuts the next slice (section 8)
+   top    VDD and VSS on M9, fed by bumps (section 7)
    =====  ===================================================================
 
-The slice routes signals on M1 to M7. M8 and M9 carry power only, and the
-DSP's bumps at a 50 um pitch feed each rail's M9 straps over the pad
-footprint.
+The slice routes signals on M1 to M7, and M8 and M9 carry its power grid.
+The chip routes nothing over the slice.
 
-2 Clock and reset
-=================
-
-The slice has one clock, ``clk``, and no asynchronous clock. It enters at
-the east edge in the south channel. The insertion delay from the ``clk``
-pin to every flop and SRAM is planned at 500 ps at SS and must not exceed
-595 ps, and the equalizer and decoder slices are balanced to the same
-figure, so the wide interfaces need no retiming. Every port budget counts
-from the mean clock arrival at the slice's registers.
-
-``rst_n`` is asynchronous and active low, and is synchronized inside the
-slice. It must stay low for at least 16 cycles of a running clock. The
-slice leaves reset seven cycles after rst_n is first sampled high, and
-dec_ready rises in the same cycle (specification, section 5.3).
-
-3 Port timing
+2 Signal pins
 =============
 
-The port budgets at SS are given below, as the time outside the slice
-from the mean clock arrival.
+Every signal pin is an M4 shape of 0.084 um by 0.024 um at the die edge,
+centred at x = 0.042 um on the west edge and x = 404.118 um on the east
+edge. The table gives the pin centres from the routed layout of commit
+91dcbdf, as y above the south edge. Within a bus, y rises with the bit
+index. The spacing follows the tracks that the pins face or share, so it
+is not uniform.
+
+.. table:: Signal pin groups
+
+   ==========  ===  ====  =====  =====  ==========  =========  =========================
+   Group       Dir  Bits  Edge   Layer  First (um)  Last (um)  Spacing (um)
+   ==========  ===  ====  =====  =====  ==========  =========  =========================
+   sym_valid   in   1     west   M4     31.980
+   sym_data    in   128   west   M4     32.508      99.468     0.528, and 0.480 above
+                                                               bits 30 and 95
+   rst_n       in   1     east   M4     0.588
+   scan_en     in   1     east   M4     0.684
+   scan_in     in   45    east   M4     0.828       6.060      0.096 or 0.144, and
+                                                               0.192 around clk
+   clk         in   1     east   M4     5.964                  between scan_in[43]
+                                                               and scan_in[44]
+   scan_out    out  45    east   M4     6.204       11.340     0.096 or 0.144
+   llr_data    out  192   east   M4     12.780      37.644     0.096 or 0.144, facing
+                                                               lane 3's llr_out pins
+   dec_data    in   32    east   M4     52.140      59.004     0.192 or 0.240
+   dec_ready   out  1     east   M4     59.196
+   dec_valid   in   1     east   M4     59.436
+   llr_mark    out  1     east   M4     59.676
+   llr_valid   out  1     east   M4     59.868
+   ==========  ===  ====  =====  =====  ==========  =========  =========================
+
+The clock, reset and scan pins lie in the rows of the south channel, which
+ends at y = 11.7 um.
+
+3 Clock
+=======
+
+The slice has one clock, ``clk``, on the east edge at y = 5.964 um, and no
+other clock. It runs at 984.6 ps in functional mode and at 10 ns (100 MHz)
+in shift mode. The tree inside the slice was planned at SS for 500 ps from
+the ``clk`` pin to every flop and SRAM, with 595 ps as the upper limit for
+the latest sink and 100 ps for the skew (specification, section 7.1).
+
+Every port budget of section 5 counts from the mean clock arrival at the
+slice's flops and SRAMs. The registers of the neighbouring blocks that
+face the slice's ports must therefore be clocked at that mean arrival, at
+every corner, for the budgets to hold as written. Any difference comes out
+of the budgets. The table gives the insertion measured on the routed slice,
+flat across both levels, in run flat-2.
+
+.. table:: Clock insertion from the clk pin, run flat-2
+
+   ======  ============  =========  ===========  =========  =====
+   Corner  Earliest ps   Mean ps    Latest ps    Skew ps    Sinks
+   ======  ============  =========  ===========  =========  =====
+   SS      514.0         532.2      555.9        41.9       19,172
+   TT      380.7         397.1      417.2        36.5       19,172
+   FF      304.3         319.4      337.5        33.2       19,172
+   ======  ============  =========  ===========  =========  =====
+
+The mean at SS lies 32 ps above the planned 500 ps, and the neighbours are
+matched to the measured mean rather than to the plan. The latest sink at
+every corner is a clock pin of a lane SRAM.
+
+4 Reset
+=======
+
+``rst_n`` is asynchronous and active low. Three flops in the east strip
+sample it like data, with no asynchronous clear, so reset acts only on a
+running clock. It must stay low for at least 16 cycles of ``clk``. The
+reset events counted from the edges that sample ``rst_n`` are given in the
+specification, section 5.3. In short, ``dec_ready`` is 0 from edge r+4
+after the first low sample r, ``llr_valid`` and ``llr_mark`` are 0 from edge r+7,
+and the slice leaves reset at edge r'+7 after the first high sample r', when
+``dec_ready`` rises. The first word can complete its handshake at edge r'+8,
+and ``llr_data`` is defined from 25 cycles after the end of reset.
+
+A reset of one slice alone restarts its group count, and the decoder must
+realign on ``llr_mark`` (section 6). After a scan test the slice is reset
+for at least 16 cycles before functional traffic, because shifting leaves
+the reset pipeline in whatever state was shifted in.
+
+5 Port timing
+=============
+
+The port budgets at SS are given below, as the time outside the slice from
+the mean clock arrival. The minimum delay outside is 0 ps for every port
+of the table in both modes.
 
 .. table:: Port budgets
 
-   =========================  ==========  ==========  ==============
-   Ports                      Direction   func (ps)   shift (ns)
-   =========================  ==========  ==========  ==============
-   sym_valid, sym_data        in          390         4.0
-   llr_valid, llr_mark,       out         440         4.0
+   =========================  ==========  ============  ==============
+   Ports                      Direction   func (ps)     shift (ns)
+   =========================  ==========  ============  ==============
+   sym_valid, sym_data        in          390           4.0
+   llr_valid, llr_mark,       out         440           4.0
    llr_data
-   dec_valid, dec_data        in          490         4.0
-   dec_ready                  out         490         4.0
-   scan_en, scan_in           in                      4.0
-   scan_out                   out                     4.0
-   =========================  ==========  ==========  ==============
+   dec_valid, dec_data        in          490           4.0
+   dec_ready                  out         490           4.0
+   scan_in                    in          250           4.0
+   scan_out                   out         250           4.0
+   scan_en                    in          held at 0     4.0
+   =========================  ==========  ============  ==============
 
-Inputs are driven by a BUFx2 cell and outputs load 4 fF in the timing
-views.
+The functional budget of the scan ports leaves the slice's own wiring 350 ps
+to reach the farthest partition within that partition's 600 ps scan budget
+(specification, section 11). ``rst_n`` is not held to a budget but to one
+clock period from the pin to the synchronizer, with no hold check. Inputs
+are driven by a BUFx2 cell and outputs load 4 fF in the timing views.
 
-4 Decoder link
+6 Decoder link
 ==============
 
 The decoder sends decision words and configuration words on one 32-bit
-valid/ready link (interface, section 2). It finds the lane and tag of each
-sampled symbol by counting valid LLR groups from the last ``llr_mark``,
-and returns the decision within 2,000 cycles of the LLRs. Decision words
-that find two decisions already queued in the slice are dropped, so the
-decoder never needs to pace them beyond dec_ready.
+valid and ready link (interface document, section 2). A word completes its
+handshake at an edge where ``dec_valid`` and ``dec_ready`` are both 1, and
+``dec_ready`` comes from a register. Words enter an eight-word FIFO in
+order, and ``dec_ready`` is 0 only while the FIFO is full or the slice is
+in reset. Decision words leave the FIFO at least four cycles apart, and a
+decision word that finds two decisions already queued is dropped, so the
+decoder needs to pace decisions by ``dec_ready`` alone.
 
-5 Scan
+The decoder finds the lane and tag of each sampled symbol by counting valid
+LLR groups from the last ``llr_mark``. Group g is sampled when g[1:0] is 0,
+its lane is g[3:2] and its tag g[19:4] (specification, section 4.2).
+``llr_mark`` is 1 with group 0 after reset and then with every group whose
+number is a multiple of 2^20. After a reset of the slice alone the count
+restarts at 0, and the decoder must restart its own count at the next
+``llr_mark``. Words in the FIFO or on their way to the partitions at a reset
+are lost.
+
+The decoder returns each decision within 2,000 cycles of the LLRs leaving
+the slice. Each lane keeps one group in 16 in a 128-entry store, so a
+sample's entry is rewritten by the group 2,048 later, which with continuous
+traffic comes 2,043 + j cycles after the LLRs left (lane j). The 2,000-cycle
+window leaves 43 cycles or more for the FIFO and the path to the lane.
+A later decision reads the newer entry, which is marked stale and skipped
+by the LMS engine, so only that training sample is lost. Gaps in the input
+lengthen the window, since gap groups take no number. A decision is sent
+only after its group's LLRs have left the slice (specification, section
+3.7).
+
+7 Power
+=======
+
+The slice runs from one supply, VDD at 0.7 V nominal, and ground VSS. Timing
+is closed with the cells at 0.63 V (SS) and 0.77 V (FF). Both rails enter on
+the slice's M9 straps, which run north to south, 1.8 um wide every 10 um,
+with VSS centred at x = 5.0 + 10k um and VDD at x = 8.4 + 10k um. M8 straps of
+the same width and pitch run east to west below them, and M7 straps every
+5.4 um carry the supply down to the partitions' M6 pins.
+
+Each rail is fed by bumps on a 50 um lattice, with the VSS lattice offset by
+25 um in x and y from the VDD lattice. The sign-off analysis places the
+bumps of one slice as below, with the columns centred on the die and only
+bumps whose pad lies wholly inside the die. Each bump feeds the M9 straps
+of its rail under its pad at points 2 um apart.
+
+.. table:: Bumps in the IR analysis, run signoff-2
+
+   ====  =======  =========================  ====  =======================  ======
+   Rail  Columns  Column x (um)              Rows  Row y (um)               Points
+   ====  =======  =========================  ====  =======================  ======
+   VDD   8        14.58 to 364.58, every 50  2     37.295, 87.295           288
+   VSS   8        39.58 to 389.58, every 50  3     12.295, 62.295, 112.295  432
+   ====  =======  =========================  ====  =======================  ======
+
+The pad is taken as 16 um across, since the chip's bump plan is not given.
+A smaller pad feeds fewer points and gives more drop.
+
+The chip must supply the current below. The slice's power is that of its
+sign-off at TT on the bench workload, and the current follows from it at
+0.7 V.
+
+.. table:: Supply, per slice
+
+   =================================  ==========  ================
+   Quantity                           Value       Source
+   =================================  ==========  ================
+   Power at TT, bench workload        162.0 mW    run signoff-2
+   VDD current at 0.7 V               231 mA      run signoff-2
+   Mean current per VDD bump          14.5 mA     run signoff-2
+   Mean current per VSS bump          9.6 mA      run signoff-2
+   Static drop, slice (VDD)           0.958%      run signoff-2
+   Static drop, worst partition       0.306%      run signoff-2
+   Static drop, sum (limit 2.5%)      1.263%      run signoff-2
+   =================================  ==========  ================
+
+32 slices draw 32 times the power and current. The drop is counted from
+ideal sources at the bump feed points, so the drop in the bumps and the
+package is the chip's and comes on top of it.
+
+8 Abutment at the north and south edges
+=======================================
+
+Slices abut north to south with no gap, and neither edge needs a keep-out
+in the neighbour. The shapes near the edges are given below, from the
+routed layout of commit 91dcbdf. At a shared edge they are of one net or
+stand apart.
+
+.. table:: Shapes at the north and south edges
+
+   ========  ==================================================================
+   Layer     At the edges
+   ========  ==================================================================
+   M1, M2    VSS rails along both edges, 0.261 um inside the south edge and
+             0.111 um inside the north edge (rail edges), so two abutted
+             slices' rails face each other 0.372 um apart
+   M2 to M7  signal wires stay about 0.57 um inside the south edge and
+             1.84 um inside the north edge
+   M5        supply straps of the channels reach both edges, and those at
+             the north edge meet the same-net straps of the next slice
+   M6        the outermost supply straps lie 2.82 um inside the south edge
+             and 2.29 um inside the north edge
+   M7, M9    supply straps reach both edges at the same x on both, so the
+             straps of abutted slices join, VDD to VDD and VSS to VSS
+   M8        the outermost straps lie 4.37 um inside the south edge and
+             5.02 um inside the north edge
+   ========  ==================================================================
+
+The joined M7 and M9 straps tie the grids of all 32 slices together, and
+the chip's bumps can land on them anywhere along the stack. The join is
+not checked by DRC, since sign-off judges one slice alone.
+
+9 Scan
 ======
 
-The slice has 45 scan chains of at most 1,000 flops, with scan_en on the
-east edge. The scan flops have only an inverted output, so each chain
-inverts the shifted data at every flop. A tester must load and compare
-each chain with that inversion.
+The slice has 45 scan chains, each from ``scan_in[k]`` to ``scan_out[k]``,
+with one ``scan_en`` for all. Every flop is a scan flop except the first
+stage of the reset synchronizer, and chains hold at most 1,000 flops.
+
+Chains are counted per level. A lane has 8, the window partition 8 and the
+top level 5, and each partition brings its chains to the slice ports
+without joining them to others, so the slice carries 4 x 8 + 8 + 5 = 45
+chains. The scan shift check runs once per level and shifts 61 chains in
+all, which are the lane's 8 and the window partition's 8 in their own
+netlists and the slice's 45, where the partitions' chains are shifted
+again. The count of 61 is thus the sum over the three checks, and 45 is
+the count at the slice's ports.
+
+The ASAP7 scan flop (SDFH) has only an inverted output, so the data is
+inverted at each flop, and inverters on a chain invert it again. Whether
+``scan_out[k]`` carries ``scan_in[k]`` true or inverted after the chain's
+length in shifts follows from the number of inversions, given per chain
+below. The table comes from the scan-shift run on the layout of commit
+91dcbdf.
+
+.. table:: Scan chains of the slice
+
+   ================  ==========================  ======  ===============  ==========
+   scan_in bits      Chains of                   Chains  Flops per chain  scan_out
+   ================  ==========================  ======  ===============  ==========
+   0 to 7            u_lane0                     8       371              inverted
+   8 to 15           u_lane1                     8       371              inverted
+   16 to 23          u_lane2                     8       371              inverted
+   24 to 31          u_lane3                     8       371              inverted
+   32 to 39          u_window                    8       395              inverted
+   40                station c0, south channel   1       898              true
+   41                station c1, south channel   1       889              inverted
+   42                station c2, south channel   1       925              inverted
+   43                station c3, south channel   1       883              inverted
+   44                east strip                  1       532              true
+   ================  ==========================  ======  ===============  ==========
+
+The slice holds 19,159 scan flops in that run. A tester loads and compares each flop's
+bit with the inversions that stand ahead of it on its chain, which the
+routed netlist gives.
+
+The shift clock is 100 MHz. ``scan_en`` is timed differently in the two
+modes:
+
+* In functional mode ``scan_en`` must be held at 0. The constraints take it
+  as a constant, so it is not timed at 984.6 ps.
+* In shift mode ``scan_en`` is a timed input with the 4.0 ns budget of
+  section 5 at the 10 ns clock, for both its edges. The clock gates take
+  their test enable from it and pass every edge while it is 1.
+
+Capture therefore runs at the shift clock, and an at-speed capture with
+``scan_en`` switching within a 984.6 ps cycle is not timed.
+
+10 Estimates
+============
+
+The following figures are estimates, for the reasons given.
+
+* Timing through the SRAMs rests on the SRAM's Liberty view, which exists at
+  the typical corner only. The constraints derate its delays by 10% late and
+  early, on top of the 5% on-chip variation of every cell and net.
+* The slice's own sign-off times the partitions through their abstract
+  timing views. Flat timing across both levels (run flat-2) finds the worst
+  setup path inside a lane, 33 ps below the figure that the views give.
+* The IR drop rests on the assumed 16 um bump pad and on the bump placement
+  of section 7. The chip's 50 um lattice does not repeat at the slice's
+  124.59 um pitch, so each slice sees the lattice at another phase, and a
+  phase that puts fewer bumps on a slice gives more drop.
+* Each SRAM draws its Liberty power plus 1.5 mW (specification, section 9),
+  which stands in for the real memory's figure.
+* The slice counts each lane at 35.37 mW and the window partition at
+  6.92 mW (run ir-1), since the partitions' views state no power.
+* Power comes from a simulation without cell delays, so glitch power is left
+  out, and it is given at TT only.
+
+11 Hand-off views
+=================
+
+The hand-off views of the slice are built by ``make handoff``.

@@ -11,7 +11,15 @@ Plainview-NLC slice: interfaces
 =============
 
 The slice ports are listed below by edge. North and south carry no pins.
-N is ``nlc_pkg::SLICE_CHAINS``, 45 at present: eight chains for each lane, eight for the window partition and five for the top.
+
+N is the slice's scan chain count ``nlc_pkg::SLICE_CHAINS``. Chains are
+counted per level. A lane has 8, the window partition 8 and the top level
+5, and each partition chain runs to its own pair of slice ports, so N is
+4 x 8 + 8 + 5 = 45. Lane j takes bits 8j to 8j+7, the window partition
+bits 32 to 39 and the top level bits 40 to 44. The scan shift check runs
+once per level and shifts 61 chains in all, since the slice's 45 hold the
+chains of the lane and the window partition, which their own checks shift
+as well (8 each).
 
 .. table:: nlc_slice ports
 
