@@ -233,15 +233,35 @@ check-floorplan-%: $(BUILD)/%/3_place.odb
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Every level rebuilt to GDS, the whole sign-off of each, partitions
-# first, then the project's own checks. Runs outside CI.
+# first, then the project's own checks. Runs outside CI. Each whole run
+# writes its figures to runs/signoff.csv; SIGNOFF_FLAGS="--record
+# --release" applies the release bars as well.
+SIGNOFF_FLAGS ?= --record
+
 .PHONY: signoff
 signoff: layout
-	signoff run signoff/nlc_lane.toml -j $(THREADS)
-	signoff run signoff/nlc_window.toml -j $(THREADS)
-	signoff run signoff/nlc_slice.toml -j $(THREADS)
-	$(MAKE) xcheck cell-share flat-timing scan-shift $(foreach level,$(LEVELS),check-floorplan-$(level))
+	signoff run signoff/nlc_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/nlc_window.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/nlc_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -k own-checks
+
+# The project's own checks of the routed levels, each run even where
+# another fails
+OWN_CHECKS := xcheck cell-share flat-timing scan-shift hold-buffers ir-sum \
+              $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+.PHONY: own-checks ir-sum
+own-checks: $(OWN_CHECKS)
+
+# Partition, pin and top drop against the summed budget
+ir-sum:
 	python3 scripts/ir_sum.py --lane $(BUILD)/signoff/nlc_lane --window $(BUILD)/signoff/nlc_window \
 	  --slice $(BUILD)/signoff/nlc_slice
+
+# Hold buffers of each routed level, and of the slice by channel
+.PHONY: hold-buffers
+hold-buffers:
+	python3 scripts/hold_buffers.py $(BUILD)/hold_buffers.txt --build $(BUILD)
 
 # Shift through every scan chain of a routed level. The slice reads
 # the partitions' netlists as well. Nothing is rebuilt.

@@ -624,11 +624,87 @@ straps of 1.8 um every 10 um that carry power only. Each rail has bumps
 at a 50 um pitch, the VSS lattice offset by 25 um in x and y from the VDD
 lattice, and each bump feeds the M9 straps of its rail under a 16 um pad.
 The pad size is an assumption of this specification, since the chip's
-bump plan is not given; a smaller pad gives more drop. The static IR
-limit of 2.5% is shared as 0.5% inside a partition and 2.0% at the top,
-with 1.5 mW for each SRAM. The drop along a partition's M6 pins between
-the top's M7 straps is counted at neither level, because each partition
-is fed over its pins as ideal sources.
+bump plan is not given; a smaller pad gives more drop.
+
+The static IR limit is 2.5% of the 0.7 V supply on each rail, with
+1.5 mW for each SRAM. The sign-off runs count each SRAM at 1.5 mW over
+the power of its timing view, 4.37 mW in the lane's run, so the drops
+are on the safe side of the limit's assumption. A cell inside a partition sees three drops in
+series, and their sum is held to 2.5%. The drop across the partition's
+own grid is judged by the partition's sign-off run, which feeds the
+partition over its M6 pins as ideal sources, and is limited to 0.5%. The
+drop across the slice's grid, down to the vias on the partitions' pins,
+is judged by the slice's run and limited to 2.0%. The drop along a
+partition's M6 pins between the vias from the top's M7 straps is judged
+by neither run and is bounded in section 9.1. It has no share of its
+own, so it must fit within what the two measured drops leave of 2.5%.
+Because the grid is linear, the drop at a cell is at most its drop with
+ideal pins plus the largest drop along the pins, so the three terms add.
+
+9.1 Drop along the partition pins
+---------------------------------
+
+Each M6 pin is fed at the vias from the M7 straps that cross it. A
+stretch of pin between two vias is fed from both ends, and the stub
+between a pin's end and its last via from one. A pin carries the current
+of the band of the partition that lies closer to it than to the next
+pin of its net, or reaches to the partition's edge. With a uniform load
+along the pin, the drop is
+
+.. math::
+
+   V = \frac{J h \rho}{w} \cdot \frac{L^2}{8}
+   \qquad\text{or}\qquad
+   V = \frac{J h \rho}{w} \cdot \frac{a^2}{2}
+
+for a stretch of length L or a stub of length a, where J is the current
+density of the partition, h the height of the pin's band, w the pin
+width and rho the M6 sheet resistance. The bound takes the worst pin,
+stretch and stub of every placed copy of a partition, for each rail.
+
+The sheet resistance is 0.380 ohm a square. The platform's RC settings
+give M6 11.86 ohm a micron and the kit's extraction rules 11.88 ohm a
+micron, both for the 32 nm minimum width, and the larger counts. J is
+taken at its peak, as the larger of two densities: the macros' power
+over the macros' area, and the rest of the partition's power over the
+standard cells' area, as though the cells stood packed without gaps.
+The partition's power is the larger of its run's figure and the figure
+that the slice's configuration takes for it, and the current is taken
+at the supply of the ir check, 0.7 V.
+
+The inputs and the resulting bound are given in the following table,
+from the lane and window runs of signoff-2 and the slice's final layout.
+
+.. table:: Drop along the partition pins
+
+   ================================  ====================  ====================
+   Quantity                          nlc_lane              nlc_window
+   ================================  ====================  ====================
+   Pin width, pitch of one net       0.288 um, 5.4 um      0.288 um, 5.4 um
+   M7 vias on a pin, pitch           14 or 15, 5.4 um      6, 5.4 um
+   Power taken                       35.37 mW              6.92 mW
+   Macro power, area                 13.10 mW, 1,083 um2   none
+   Cell area                         4,423 um2             2,216 um2
+   Peak current density              17.27 uA/um2          4.46 uA/um2
+   Worst segment                     stub of 4.26 um       stretch of 5.4 um
+   Band of the worst pin             9.45 um               9.45 um
+   Drop along the pins               1.96 mV, 0.279%       0.20 mV, 0.029%
+   ================================  ====================  ====================
+
+The lane's worst case is the VSS pin nearest the north edge of u_lane1,
+whose band lies over the SRAM row and whose east stub reaches 4.26 um
+past its last via. The stubs differ between lanes because the lanes'
+origins fall at different phases of the 5.4 um M7 pitch. A stretch of
+5.4 um under the same density and a 5.4 um band reads 0.45 mV. With the
+lane's own 0.306% and the slice's 0.958%, the sum is 1.543% of the
+supply.
+
+The peak density holds only while power is spread over the cells'
+area in proportion to it. A cluster of cells that draw more for their
+area than the partition's average, such as clock buffers, can exceed
+it, and the bound has not been compared with an analysis that feeds the
+partition at its M7 vias. The vias' own resistance belongs to the
+slice's grid.
 
 10 Sizes
 ========

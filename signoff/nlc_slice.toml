@@ -265,5 +265,11 @@ says    = "FAIL channels"
 [[fault]]
 name    = "ir_sum_window_over"
 patch   = "tests/faults/ir_sum_window_over.patch"
-command = "python3 scripts/ir_sum.py --lane tests/cases/ir_sum/nlc_lane --window tests/cases/ir_sum/nlc_window --slice tests/cases/ir_sum/nlc_slice"
+command = "python3 scripts/ir_sum.py --lane tests/cases/ir_sum/nlc_lane --window tests/cases/ir_sum/nlc_window --slice tests/cases/ir_sum/nlc_slice --config tests/cases/ir_sum/nlc_slice.toml"
+says    = "IR SUM FAIL"
+
+[[fault]]
+name    = "ir_sum_between_levels"
+patch   = "tests/faults/ir_sum_between_levels.patch"
+command = "python3 scripts/ir_sum.py --lane tests/cases/ir_sum/nlc_lane --window tests/cases/ir_sum/nlc_window --slice tests/cases/ir_sum/nlc_slice --config tests/cases/ir_sum/nlc_slice.toml"
 says    = "IR SUM FAIL"
