@@ -273,3 +273,9 @@ name    = "ir_sum_between_levels"
 patch   = "tests/faults/ir_sum_between_levels.patch"
 command = "python3 scripts/ir_sum.py --lane tests/cases/ir_sum/nlc_lane --window tests/cases/ir_sum/nlc_window --slice tests/cases/ir_sum/nlc_slice --config tests/cases/ir_sum/nlc_slice.toml"
 says    = "IR SUM FAIL"
+
+[[fault]]
+name    = "hold_buffers_log_short"
+patch   = "tests/faults/hold_buffers_log_short.patch"
+command = "python3 scripts/hold_buffers.py build/hold_buffers_case.txt --build tests/cases/hold_buffers"
+says    = "HOLD BUFFERS FAIL"
