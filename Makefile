@@ -247,11 +247,16 @@ signoff: layout
 
 # The project's own checks of the routed levels, each run even where
 # another fails
-OWN_CHECKS := xcheck cell-share flat-timing scan-shift hold-buffers ir-sum \
+OWN_CHECKS := xcheck cell-share flat-timing scan-shift hold-buffers ir-sum class-search \
               $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 .PHONY: own-checks ir-sum
 own-checks: $(OWN_CHECKS)
+
+# Value ranges of the lane's class sums over every decision input
+.PHONY: class-search
+class-search:
+	python3 scripts/class_search.py
 
 # Partition, pin and top drop against the summed budget
 ir-sum:

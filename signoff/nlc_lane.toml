@@ -57,3 +57,9 @@ model = ["rtl/sim/fakeram7_128x64.sv"]
 what   = "unread_input"
 names  = ["dl_data[8]", "dl_data[9]", "dl_data[10]", "dl_data[11]"]
 reason = "bits 11 to 8 of a decision word carry nothing and are ignored (Interfaces, section 2)"
+
+[[fault]]
+name    = "class_search_wide_window"
+patch   = "tests/faults/class_search_wide_window.patch"
+command = "python3 scripts/class_search.py"
+says    = "FAIL class 3 rounded sums above the mutated negative clamp"

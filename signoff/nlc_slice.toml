@@ -279,3 +279,13 @@ name    = "hold_buffers_log_short"
 patch   = "tests/faults/hold_buffers_log_short.patch"
 command = "python3 scripts/hold_buffers.py build/hold_buffers_case.txt --build tests/cases/hold_buffers"
 says    = "HOLD BUFFERS FAIL"
+
+[[fault]]
+name  = "tb_class1_stored_bit3"
+patch = "tests/faults/tb_class1_stored_bit3.patch"
+fails = "bench:run/test=gradient,seed=10"
+
+[[fault]]
+name  = "tb_class1_limit_phase"
+patch = "tests/faults/tb_class1_limit_phase.patch"
+fails = "bench:run/test=config,seed=7"
