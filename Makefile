@@ -247,11 +247,17 @@ signoff: layout
 
 # The project's own checks of the routed levels, each run even where
 # another fails
-OWN_CHECKS := xcheck cell-share flat-timing scan-shift hold-buffers ir-sum class-search \
+OWN_CHECKS := xcheck cell-share flat-timing scan-shift hold-buffers ir-sum class-search bus-check \
               $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 .PHONY: own-checks ir-sum
 own-checks: $(OWN_CHECKS)
+
+# Routed buses against the bus plan's layers, repeaters, stations and
+# cycles
+.PHONY: bus-check
+bus-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
+	python3 scripts/bus_check.py --build $(BUILD) --plan doc/bus_plan.rst
 
 # Value ranges of the lane's class sums over every decision input
 .PHONY: class-search
@@ -280,3 +286,4 @@ scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 
 scan-shift-%: FORCE
 	THREADS=$(THREADS) sh tools/scan_shift.sh $* $(BUILD)/$*/scan_shift $(SCAN_NETLISTS_$*)
+

@@ -289,3 +289,12 @@ fails = "bench:run/test=gradient,seed=10"
 name  = "tb_class1_limit_phase"
 patch = "tests/faults/tb_class1_limit_phase.patch"
 fails = "bench:run/test=config,seed=7"
+
+[[fault]]
+name    = "bus_plan_station_width"
+patch   = "tests/faults/bus_plan_station_width.patch"
+command = "python3 scripts/bus_check.py --build build --plan doc/bus_plan.rst"
+says    = "FAIL station c2 Window"
+needs   = ["build/nlc_lane/final/nlc_lane.def", "build/nlc_lane/final/nlc_lane.v",
+           "build/nlc_window/final/nlc_window.def", "build/nlc_window/final/nlc_window.v",
+           "build/nlc_slice/final/nlc_slice.def", "build/nlc_slice/final/nlc_slice.v"]
