@@ -233,21 +233,28 @@ check-floorplan-%: $(BUILD)/%/3_place.odb
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Every level rebuilt to GDS, the whole sign-off of each, partitions
-# first, then the project's own checks. Runs outside CI. Each whole run
+# first, then the project's own checks. Runs outside CI. The hand-off
+# views are built beside the partitions' runs, since the slice's fault
+# check plants a fault in the model writer and reads their sessions. Each whole run
 # writes its figures to runs/signoff.csv; SIGNOFF_FLAGS="--record
 # --release" applies the release bars as well.
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff: layout
-	signoff run signoff/nlc_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/nlc_window.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	@mkdir -p $(BUILD)
+	$(MAKE) -j 2 handoff THREADS=3 > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
+	  signoff run signoff/nlc_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS); lane=$$?; \
+	  signoff run signoff/nlc_window.toml -j $(THREADS) $(SIGNOFF_FLAGS); window=$$?; \
+	  wait $$handoff; views=$$?; tail -5 $(BUILD)/handoff.log; \
+	  [ $$lane -eq 0 ] && [ $$window -eq 0 ] && [ $$views -eq 0 ]
 	signoff run signoff/nlc_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) -k own-checks
+	$(MAKE) -k -j 3 own-checks THREADS=4
 
 # The project's own checks of the routed levels, each run even where
 # another fails
 OWN_CHECKS := xcheck cell-share flat-timing scan-shift hold-buffers ir-sum class-search bus-check \
+              model-check \
               $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 .PHONY: own-checks ir-sum
@@ -287,3 +294,4 @@ scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 scan-shift-%: FORCE
 	THREADS=$(THREADS) sh tools/scan_shift.sh $* $(BUILD)/$*/scan_shift $(SCAN_NETLISTS_$*)
 
+include flow/handoff.mk

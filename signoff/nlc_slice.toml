@@ -298,3 +298,16 @@ says    = "FAIL station c2 Window"
 needs   = ["build/nlc_lane/final/nlc_lane.def", "build/nlc_lane/final/nlc_lane.v",
            "build/nlc_window/final/nlc_window.def", "build/nlc_window/final/nlc_window.v",
            "build/nlc_slice/final/nlc_slice.def", "build/nlc_slice/final/nlc_slice.v"]
+
+[[fault]]
+name    = "model_check_early_from_late"
+patch   = "tests/faults/model_check_early_from_late.patch"
+command = "make model-check-rewrite THREADS=4"
+says    = "MODEL CHECK FAIL"
+needs   = ["build/nlc_lane/final/nlc_lane.v", "build/nlc_lane/final/nlc_lane.spef",
+           "build/nlc_window/final/nlc_window.v", "build/nlc_window/final/nlc_window.spef",
+           "build/nlc_slice/final/nlc_slice.v", "build/nlc_slice/final/nlc_slice.spef",
+           "build/handoff/work/func_ss/nlc_slice_func_ss_nominal.lib",
+           "build/handoff/work/func_ss/nlc_slice_func_ss_figures.txt",
+           "build/handoff/work/func_ff/nlc_slice_func_ff_nominal.lib",
+           "build/handoff/work/func_ff/nlc_slice_func_ff_figures.txt"]
