@@ -344,4 +344,240 @@ The following figures are estimates, for the reasons given.
 11 Hand-off views
 =================
 
-The hand-off views of the slice are built by ``make handoff``.
+11.1 Hand-off set
+-----------------
+
+The slice is handed over as a hard block of 404.16 um by 124.59 um with
+its layout, an abstract, timing models and the constraints that it was
+closed to. ``make handoff`` writes the set into build/handoff/ from the
+routed files of the build as they stand, and rebuilds none of them.
+``make signoff`` builds it beside the partitions' sign-off runs. Every file is listed with its
+hash in MANIFEST.sha256, followed by the hashes of the routed files that
+it came from.
+
+The files of the set are given below.
+
+.. table:: Hand-off files
+
+   ===================================  ===============================================
+   File                                 Contents
+   ===================================  ===============================================
+   gds/nlc_slice.gds                    slice layout with the partitions' layouts
+                                        merged; the SRAM cell is left empty for the
+                                        memory's own layout
+   lef/nlc_slice.lef                    abstract: size, signal pins, supply pins and
+                                        obstructions
+   lib/nlc_slice_MODE_CORNER_late.lib   late timing model, MODE func or shift,
+                                        CORNER ss, tt or ff
+   lib/nlc_slice_MODE_CORNER_early.lib  early timing model of the same mode and corner
+   sdc/nlc_slice_MODE.sdc               slice constraints of each mode, resolved on
+                                        the flat routed slice at SS
+   netlist/nlc_slice.v                  hierarchical netlist: nlc_lane, nlc_window
+                                        and nlc_slice
+   netlist/nlc_slice_flat.v             flat netlist, one module
+   spef/LEVEL.spef                      extracted parasitics of each level; a
+                                        partition's SPEF is read with the path of
+                                        each of its instances
+   partitions/                          partition LEF and Liberty at SS, TT and FF,
+                                        and the partition constraints, which hold
+                                        the partition budgets
+   ===================================  ===============================================
+
+Each file is checked as it is written. The GDS must hold four
+placements of nlc_lane and one of nlc_window, each with the shapes and
+placements of the partition's own GDS, and an empty SRAM cell. The flat
+netlist must hold every leaf instance of the three levels, 12 SRAMs among
+them. The abstract is read back in OpenROAD and compared with the DEF.
+
+11.2 Abstract
+-------------
+
+The abstract is written from the slice's DEF. Its 450 signal pins keep
+the DEF's layers and shapes on the west and east edges. The supply pins
+VDD and VSS are the 40 M9 straps of each net, 1.8 um wide over the full
+height of the slice, because the chip connects the slice at its M9
+straps through the bumps. M1 to M7 are blocked over the whole die. The
+24 M8 straps are obstructions as drawn, so the space between them is free
+on M8, and M9 is free between the supply straps.
+
+The read-back compares the pin count, every signal pin's layer and shape,
+the M9 straps against the DEF's supply pin shapes, the size and the
+obstructions. The cut layers carry no obstructions. The chip must not
+place a via over the slice except on its own straps.
+
+11.3 Timing model
+-----------------
+
+11.3.1 Contents
+~~~~~~~~~~~~~~~
+
+The model is written from the flat routed slice: the three netlists, each
+level's SPEF (a partition's with the path of each instance) and the
+slice's constraints. Paths inside the partitions are therefore timed at
+gate level. Each corner and mode is written in a session of its own.
+
+.. table:: Arcs of the model against ``clk``
+
+   ==================  ==================================================
+   Arc                 Value
+   ==================  ==================================================
+   setup_rising        latest input arrival that meets every setup check
+                       behind the pin, as a scalar for each data edge
+   hold_rising         earliest input arrival that meets every hold check,
+                       as a scalar for each data edge
+   rising_edge         clock-to-output delay and output transition, as
+                       tables over the output load (late in the late view,
+                       early in the early view)
+   clock tree path     insertion delay of ``clk``, minimum and maximum, as
+                       the timer writes it
+   ==================  ==================================================
+
+Every pin carries its capacitance. In functional mode ``scan_en`` has no
+arc, because it is held low, and the shift views hold its setup and hold
+arcs.
+
+11.3.2 Use at the chip
+~~~~~~~~~~~~~~~~~~~~~~
+
+The late view is read with ``read_liberty -max`` and the early view with
+``read_liberty -min``. The arcs already hold the slice's 5% derates on
+cells and nets (10% on the SRAMs), the clock uncertainty of 30 ps for
+setup and 8 ps for hold, and the slice's own clock tree. The chip must
+therefore set a derate of 1.0 on the nlc_slice cell and must not count
+clock uncertainty inside the slice a second time. The arcs count from an
+ideal clock edge at the ``clk`` pin.
+
+11.3.3 How the arcs are made
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The timer's model writer times every arc without the derates. In a trial
+at SS on this layout, its model was 31 ps to 50 ps optimistic in setup
+and 32 ps to 46 ps in hold, and 22 ps to 45 ps early in
+clock-to-output against the derated flat timing, and it carries one
+clock-to-output arc only, so the earliest output change was 54 ps to
+89 ps earlier than the model said. The writer's model therefore gives
+only the pins, their capacitance and the set of arcs. Every value is
+written again from the derated flat timing of the same session. A setup
+arc is the period less the setup uncertainty less the latest arrival, and
+a hold arc is the earliest arrival less the hold uncertainty.
+
+The clock-to-output tables are swept over the table's loads. The timer's
+default delay calculator keeps the first load's effective capacitance
+when a smaller load is set later, so the sweep uses Arnoldi reduction.
+Each table is anchored at the constraints' 4 fF to the default
+calculator's figure, which the flat timing check uses, and takes the
+sweep's change from there.
+
+The slice's constraints bound ``rst_n`` to one period with no clock
+latency. A cell arc cannot hold such a bound, so the model times
+``rst_n`` as a synchronous input against ``clk``, and it has no hold arc,
+as in the constraints.
+
+11.4 Model check
+----------------
+
+11.4.1 Method
+~~~~~~~~~~~~~
+
+``make model-check`` times the slice's ports at SS and FF in functional
+mode twice: flat, as the model was made, and through the model, as one
+instance of the nlc_slice cell in a wrapper with the slice's ports. Both
+sides read the slice's own constraints, including the driving cell on
+every input and the 4 fF load on every output, less the bound on
+``rst_n`` (section 11.3.3). For every port and edge it compares the latest
+and earliest input arrival that meet setup and hold, and the late and
+early output arrival, all from the edge at ``clk``. A port timed on one
+side only fails. The check prints a line for each port group and figure
+and ends with MODEL CHECK PASS or MODEL CHECK FAIL.
+
+11.4.2 Tolerance
+~~~~~~~~~~~~~~~~
+
+The model takes an ideal edge at every port, while the flat timing sees
+the slew of the BUFx2 driving cell. A slew at a cell's input delays that
+cell by at most 0.3 ps for each ps of slew. This is the steepest step of
+BUFx4's delay table between 5 ps and 40 ps of input slew, 0.29 ps/ps at
+SS and 0.26 ps/ps at FF. The clock's slew shifts every arc, and an
+input's slew its own setup and hold. The output tables are interpolated
+linearly, and their error at the load is bounded by an eighth of the
+squared table step times the largest second derivative that the
+neighbouring points give. A floor of 1 ps covers the printed figures and
+the driving cell's delay into the model's lumped pin capacitance against
+the flat net.
+
+.. table:: Tolerance for each port and edge
+
+   ==================  ============================================================
+   Figure              Tolerance (ps)
+   ==================  ============================================================
+   setup, hold         1.0 + 0.3 x (clock slew at ``clk`` + slew at the input)
+   clock-to-output     1.0 + 0.3 x clock slew at ``clk`` + interpolation error
+   ==================  ============================================================
+
+11.4.3 Results
+~~~~~~~~~~~~~~
+
+The check passes on the layout signed off in run signoff-2. Its clock
+slew at ``clk`` is 9.4 ps at SS, and the tolerance at a data input is
+6.5 ps to 7.1 ps, and 13.7 ps at ``scan_in[0]``, whose net is the
+slowest. The table gives the largest difference, model less flat, of
+each group and figure, with its tolerance.
+
+.. table:: Model check of the signoff-2 layout (build/model_check/summary.txt)
+
+   ======  ===============  ===============  ===============
+   Group   Figure           SS (ps)          FF (ps)
+   ======  ===============  ===============  ===============
+   sym\_   setup            +0.9 of 6.6      +0.4 of 3.9
+   sym\_   hold             -1.0 of 6.5      -0.5 of 3.9
+   dec\_   setup            +1.5 of 7.1      +0.6 of 4.1
+   dec\_   hold             -1.0 of 6.5      -0.4 of 3.9
+   dec\_   clock-to-output  -2.6 of 3.9      -1.3 of 2.5
+   dec\_   minimum          -1.9 of 4.0      -0.9 of 2.5
+   llr\_   clock-to-output  -2.7 of 3.9      -1.3 of 2.5
+   llr\_   minimum          -1.9 of 3.9      -0.9 of 2.5
+   scan\_  setup            +7.0 of 13.7     +3.0 of 8.0
+   scan\_  hold             +4.9 of 13.7     +2.0 of 8.0
+   scan\_  clock-to-output  -2.7 of 3.9      -1.3 of 2.5
+   scan\_  minimum          -1.9 of 3.9      -0.9 of 2.5
+   rst_n   setup            +0.9 of 6.5      +0.3 of 3.8
+   ======  ===============  ===============  ===============
+
+``rst_n`` has no hold check on either side. The model's outputs come
+about 0.3 ps for each ps of clock slew early, as the tolerance expects,
+because the flat clock tree sees the driving cell's slew.
+
+The check was seen to fail on a planted fault (the early view written
+with the late clock-to-output times). ``make model-check-rewrite`` then
+reports six figures over their tolerance, among them llr\_ minimum
+clock-to-output at SS, 84.3 ps above the flat figure, and ends with
+MODEL CHECK FAIL.
+
+11.5 Limits of the model
+------------------------
+
+The following are not in the model, or not checked:
+
+- Setup and hold arcs are scalars, so the model has no dependence on the
+  slew at an input or at ``clk``. A slow clock edge at the slice's pin
+  delays every arc by up to 0.3 ps for each ps of its slew, which the chip
+  must keep in its margin.
+- The latency-free bound on ``rst_n`` (section 11.3.3).
+- Pin limits: the model gives no maximum transition or capacitance, and
+  the output tables span 1.44 fF to 92.16 fF (184.32 fF on some outputs).
+  Away from 4 fF the tables follow the Arnoldi sweep, whose figures lay up
+  to 6 ps above the default calculator's at SS, and this is not checked.
+- Minimum period, pulse width and clock gating checks inside the slice,
+  and power.
+- The clock tree path arcs come from the timer's writer unchanged and are
+  not checked.
+- The model check covers functional mode at SS and FF. The TT views and
+  the shift views are written in the same way and are not checked.
+- The model is made from the same flat timing that the check compares
+  it with, so the check finds faults of the writer, of the files and of
+  their assembly, stale views and the boundary's effects, not faults of
+  the flat timing itself.
+- The resolved constraints name reference pins inside the slice, which
+  only the flat netlist has. The port budgets themselves are the
+  constraint file's, and the partition constraints source the sign-off
+  command's helper for the mean clock arrival.

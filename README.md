@@ -17,44 +17,87 @@ them, the east strip on the right and the south channel below.
 
 ## Status
 
-The design is signed off: the whole sign-off run of each level, the
-lane, the window partition and the slice, ends in SIGNOFF PASS, and
-signoff/pending is empty. The RTL is frozen (see below). The project's
-own checks pass on the same layout, and the open points are listed
-under Known weaknesses. The figures below come
-from the runs named, recorded in runs/; the layout figures are those of
-commit 91dcbdf, and the slice's sign-off ran on commit 0619d41 with the
-same layout.
+Every level is signed off: the whole sign-off run of each level,
+the lane, the window partition and the slice, ends in SIGNOFF PASS, and
+signoff/pending is empty. The project's own checks pass on the same
+layout. The figures come from run signoff-2 on the layout of commit
+91dcbdf, with the later checks (IR sum with the pin term, bus plan,
+timing model, hold buffers, class-sum search) run on the same layout.
+A clean release run of this commit from an empty build folder has not
+completed yet.
+
+Figures marked (e) are
+estimates: timing rests on the SRAM's typical-only Liberty with the 10%
+derates of the constraints, and the slice's own sign-off times the
+partitions through their abstract timing views (flat timing covers the
+paths inside them); IR drop rests on 1.5 mW per SRAM, on the assumed
+16 um bump pad and on an analytic bound for the drop along the partition
+pins.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lane PASS (27 checks), window PASS (26 checks), slice PASS (30 checks) | signoff-2 |
-| Setup at SS, 5% OCV, extracted | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | signoff-2, flat-2 |
-| Hold at SS and FF | slack >= 0 | lane +7.7 ps, window +8.3 ps, top +9.8 ps; flat +8.5 ps | signoff-2, flat-2 |
-| Clock insertion, skew (flat, every corner) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | flat-2 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, window PASS, slice PASS | signoff-2 |
+| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | signoff-2, flat-2 |
+| Hold at SS and FF (e) | slack >= 0 | lane +7.7 ps, window +8.3 ps, top +9.8 ps; flat +8.5 ps | signoff-2, flat-2 |
+| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | flat-2 |
 | DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | signoff-2 |
-| Static IR drop | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.958%; sum 1.263% | signoff-2 |
-| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | bench workload |
-| Throughput | at least 4.06 GBd | 4.065 GBd | bench workload |
+| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.958%; along the partition pins 0.279%; sum 1.543% | signoff-2, ir-sum |
+| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | bench-2 |
+| Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | bench-2 |
 | Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole RTL | signoff-2 (slice) |
-| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window 30 of 30 and 20 of 20, slice 29 of 30 and 19 of 20 | bench and mutants runs of commit 0619d41 |
-| Scan chains | at most 1,000 flops, every chain shifts | 61 chains, longest 925, all shift | scan-shift on the layout of 91dcbdf |
-| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | cell-share on the layout of 91dcbdf |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window 30 of 30 and 20 of 20, slice 29 of 30 and 19 of 20 | signoff-2, class-search-1 |
+| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 925; every chain of every level shifts | scan-shift |
+| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | cell-share |
 | Starting utilization | lane 54%, window 58% | 52.6%, 58.0% | floorplan check |
 | Channels between partitions | at most 12 um | 12.000 um | floorplan check |
-| Synthesized cells (slice) | about 126,000 | 128,153 at K = 4 | synth-k |
+| Outline | lane 8,761, window 3,386, slice 50,355 um2 | 8,760.96, 3,385.77, 50,354.29 um2 | signoff-2 |
+| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | bus-check |
+| Timing model against flat timing (e) | within the stated tolerance | every port group at SS and FF | model-check |
 | Cells at all levels, as sign-off counts them | about 126,000 | 125,793 | signoff-2 |
 | Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,583 / 14,782 / 17,010 | signoff-2 |
+| Hold buffers | none set | lane 2,347, window 1,601, top 4,189 (2,114 in c0) | hold-buffers |
 | Power at TT on the bench workload | none set | lane 35.3 mW, window 6.84 mW, slice 162.0 mW (partitions included) | signoff-2 |
+
+## Closed and open
+
+Closed: SIGNOFF PASS at both partitions and the top, flat timing across
+both levels with insertion and skew, the 25-cycle latency and the
+throughput in the bench, the outline at RTL freeze, the bus plan against
+the routed design, the hand-off views and their timing model check, and
+every own check of the routed levels.
+
+Open: the clean run of `make signoff` from an empty build folder on this
+commit, with the release bars, and the items under Known weaknesses.
+
+## Hand-off views
+
+`make handoff` builds the views that chip integration takes, from the
+routed databases of the same build, into `build/handoff/`. Nothing of it
+is committed. The integration notes (doc/integration.rst) describe each
+view and how the chip uses it.
+
+| View | File in build/handoff |
+|---|---|
+| Merged GDS of the slice, SRAM cells left empty | gds/nlc_slice.gds |
+| Abstract LEF: size, pins, M9 supply straps, obstructions | lef/nlc_slice.lef |
+| Liberty, late and early, SS, TT and FF, func and shift | lib/nlc_slice_MODE_CORNER_{late,early}.lib |
+| Netlists, hierarchical and flat | netlist/nlc_slice.v, netlist/nlc_slice_flat.v |
+| Parasitics of each level | spef/LEVEL.spef |
+| Constraints of each mode | sdc/nlc_slice_MODE.sdc |
+| Partition views and budgets | partitions/ |
+| Hashes of every view and its routed sources | MANIFEST.sha256 |
+
+The partition budgets are the partitions' constraints and the
+specification, section 11, and the bus plan is doc/bus_plan.rst.
 
 ## RTL freeze
 
-The RTL is frozen from commit 1d97fe4 on. The outline of each level
-that the starting utilization gives is in the specification, section 8.1.
-From here on coverage runs with every landing, and an RTL change needs a
-reason from a report, a review finding or a failing test.
+The RTL is frozen from commit 1d97fe4 on. The outline of each level is in
+the specification, section 8.1, and the sign-off limits bound each
+level's die area at it. An RTL or outline change needs a reason from a
+report, a review finding or a failing test.
 
-## Layout
+## Repository
 
 | Path | Contents |
 |---|---|
@@ -62,8 +105,9 @@ reason from a report, a review finding or a failing test.
 | model/ | bit-exact reference model used by the testbench |
 | tb/ | self-checking top-level testbench |
 | constraints/ | SDC for each level, modes func and shift |
-| flow/ | layout scripts and settings for each level |
-| tools/ | the synthesis script and everything that names the tools; see tools/README.rst |
+| flow/ | layout and hand-off scripts and settings for each level |
+| scripts/ | the project's own checks and helpers of the flow |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification, interfaces, bus plan, design review, integration notes |
 | runs/ | table of runs and a record of each deciding run |
@@ -72,23 +116,24 @@ reason from a report, a review finding or a failing test.
 ## Building
 
 The flow needs the ASAP7 kit and OpenROAD-flow-scripts' platform files in
-`$FLOW_HOME`, KLayout, Verilator, the tools listed in tools/README.rst, and
-the sign-off command `signoff`, which judges every level. Only its
-`SIGNOFF PASS` counts as signed off.
+`$FLOW_HOME`, OpenROAD and OpenSTA, Yosys, KLayout, Verilator, Python 3
+with docutils, the tools listed in tools/README.rst, and the sign-off
+command `signoff`, which judges every level. Only its `SIGNOFF PASS`
+counts as signed off.
 
     make flow THREADS=6          # every level through global placement
     make layout THREADS=8        # every level to GDS, with the partitions' views
     make place-nlc_lane          # one level, one stage
     make early-nlc_slice         # early sign-off of a placed level
     make signoff THREADS=8       # layout, the whole sign-off of each level and the own checks
-    make flat-timing             # flat timing, insertion and skew of the routed slice
-    make scan-shift              # shift through every scan chain of the routed levels
-    make cell-share              # SLVT share of each routed level
-    make xcheck                  # four-state reset check
+    make handoff THREADS=8       # the hand-off views of the routed slice
+    make own-checks              # the project's own checks of the routed levels
     make ci                      # the landing checks
 
 `build/` holds every result and is rebuilt from the committed files. A
 stage reruns only when the content of its inputs changes.
+`make signoff SIGNOFF_FLAGS="--record --release"` applies the release
+bars in the same runs.
 
 ## Testing
 
@@ -98,42 +143,62 @@ placement, equivalence of the placed lane against its RTL, early
 sign-off of every placed level, the floorplan and scan target checks,
 and the four-state reset check, and ends with a line of passed and failed
 steps. The function checks include coverage at the slice and mutants at
-every level. A CI run takes about 13 minutes on 15 cores.
+every level. A CI run takes about 12 minutes on 15 cores.
 
-The routed levels are judged by `make signoff`, outside CI, which also
-runs the project's own checks: flat timing across both levels, the scan
-shift simulation, the SLVT share, the floorplan targets, the four-state
-reset check and the IR sum. Each of these was seen to fail on a planted
-fault (tests/faults).
+The routed levels are judged by `make signoff`, outside CI, which runs
+the whole sign-off of every level and then the project's own checks
+(`make own-checks`): flat timing across both levels with insertion and
+skew, the scan shift simulation, the SLVT share, the floorplan targets,
+the four-state reset check, the IR sum across the levels, the hold buffer
+count, the class-sum search, the bus plan against the routed buses and
+the slice's timing model against flat timing. Each of these was seen to
+fail on a planted fault (tests/faults), and the sign-off's fault check
+plants each of them again in every whole run.
 
 ## Known weaknesses
 
 - A decision word sent before its group's LLRs have left the slice can
   read an SRAM entry not yet written since reset, in the few edges after
   the LMS warm-up ends (specification, section 3.7).
-- Mutants of the last draw that stay uncaught (three at the lane in all
-  and four in its control logic) cannot change the ports within the
-  specification, by reasoning and an exhaustive
-  search over the class inputs, not by proof: a class-1 sum is always a
-  multiple of four, class-3 sums never reach their negative clamp, a
-  class-3 row bit stays 0, a mark-pipe fault needs a reset shorter than
-  the 16-cycle minimum, and a store fault needs two decision words to one
-  lane within four cycles (runs/signoff-2.rst). At the slice, the
-  mark-pipe mutant survives as well, and a second, bit 3 of a class-1
-  stored sum stuck at 0, has not yet
-  been answered by a test or an argument.
+- Mutant survivors. At the lane three mutants in all survive: a class-1
+  rounding carry stuck at 1, a class-3 negative clamp moved to -240 and
+  bit 12 of a class-3 energy row stuck at 0. Run class-search-1 proves
+  the value ranges that make them harmless (class-1 sums are multiples of
+  four, class-3 sums lie in -229 to 230, energy rows stay below 4,096);
+  that no port then changes is reasoning on the mutated logic, not a
+  proof. Four control mutants survive at the lane and one at the slice: a
+  mark-pipe bit that holds through reset needs a reset shorter than the
+  16-cycle minimum, and a stuck store read-valid needs two decision words
+  to one lane within four cycles, which the dispatcher never sends. Both
+  rest on reasoning only. The slice's survivor 0 cuts bit 3 of a class-1
+  shifted sum on the copy that feeds only the negative clamp compare,
+  which is never true for a 9-bit operand (class-search-1), so no test can
+  kill it; the mutant check's own proof ended undecided.
 - Hold at FF is met by 7.7 ps (lane) and 8.3 ps (window) only, and by
   8.5 ps flat across both levels.
+- The clock tree meets the limits of 595 ps and 100 ps, but not the plan
+  of the specification, section 7.1: the mean insertion at SS is 532 ps
+  against 500 ps, and the latest sink 556 ps against 550 ps.
+- The lane starts at 52.6% utilization, 1.4 points below the 54% of the
+  requirements, since its width is set by its SRAM row and the outline
+  was kept at RTL freeze (specification, section 8).
 - The sign-off DRC runs its deck on a sample of each die's windows (107
   of 533 at the slice), so a marker outside the sample is not seen.
 - The kit's SRAM has no layout. Its cell is left empty in the GDS, for the
   memory's own layout to be merged at the chip, so DRC inside the SRAM
   outlines is not judged, and LVS traces the nets to the SRAM pins only.
 - The bump pad is taken as 16 um in the IR analysis, since the chip's
-  bump plan is not given, and the drop along the partitions' M6 pins
-  between the top's M7 straps is counted at neither level.
+  bump plan is not given, and one phase of the 50 um bump lattice is
+  analysed, while slices at other phases may see fewer bumps. The drop
+  along the partitions' M6 pins is an analytic bound with cells drawing
+  in proportion to their area (specification, section 9.1), not compared
+  with a grid analysis.
 - The slice's IR check takes each partition's power from the figure
-  written in the slice's configuration (each run's own power); the IR sum
-  fails if a partition's run draws more.
+  written in the slice's configuration; the IR sum fails if a partition's
+  run draws more.
 - The scan shift simulation runs at zero delay; hold on the chain links is
   left to timing in shift mode, and capture is not simulated.
+- The router does not hold a feedthrough bus to its pin layer, so the bus
+  plan records the layer shares that were built (M4 and M6 at 68 to 87%),
+  and the bus check's cell ranges in the channels are the built hold
+  buffers, not limits derived from timing.
