@@ -236,8 +236,9 @@ check-floorplan-%: $(BUILD)/%/3_place.odb
 # first, then the project's own checks. Runs outside CI. The hand-off
 # views are built beside the partitions' runs, since the slice's fault
 # check plants a fault in the model writer and reads their sessions. Each whole run
-# writes its figures to runs/signoff.csv; SIGNOFF_FLAGS="--record
-# --release" applies the release bars as well.
+# writes its figures to runs/signoff.csv. A release then runs each
+# level again with --release on the same build, since a release
+# compares its figures with that record.
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff

@@ -132,8 +132,9 @@ counts as signed off.
 
 `build/` holds every result and is rebuilt from the committed files. A
 stage reruns only when the content of its inputs changes.
-`make signoff SIGNOFF_FLAGS="--record --release"` applies the release
-bars in the same runs.
+A release runs `signoff run signoff/LEVEL.toml --release` for every
+level on the build of a clean `make signoff`, which records its figures
+first.
 
 ## Testing
 
