@@ -224,7 +224,7 @@ sign-off at TT on the bench workload, and the current follows from it at
    Mean current per VSS bump          9.6 mA      run signoff-2
    Static drop, slice (VDD)           0.958%      run signoff-2
    Static drop, worst partition       0.306%      run signoff-2
-   Static drop, sum (limit 2.5%)      1.263%      run signoff-2
+   Static drop, sum (limit 2.5%)      1.543%      run signoff-3
    =================================  ==========  ================
 
 32 slices draw 32 times the power and current. The drop is counted from
@@ -517,7 +517,7 @@ the flat net.
 11.4.3 Results
 ~~~~~~~~~~~~~~
 
-The check passes on the layout signed off in run signoff-2. Its clock
+The check passes on the layout signed off in runs signoff-2 and signoff-3. Its clock
 slew at ``clk`` is 9.4 ps at SS, and the tolerance at a data input is
 6.5 ps to 7.1 ps, and 13.7 ps at ``scan_in[0]``, whose net is the
 slowest. The table gives the largest difference, model less flat, of

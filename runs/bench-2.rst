@@ -51,6 +51,7 @@ so the throughput is four symbols a cycle. The constrained period of
 984.6 ps is 0.015 ps shorter than the exact period of 1.015625 GHz
 (984.615 ps), which is why the figure is 4.0626 and not 4.0625 GBd.
 
-The gate-level runs with the new time scale ran for the first time in
-the whole sign-off run that follows this change, and their period is
-read from that run's logs.
+In the whole sign-off run signoff-3, the gate-level runs of the slice
+were built with the same time scale (``--timescale 1ns/100fs`` in every
+build command) and printed ``SIGNOFF clock clk 0.984600`` in each of
+their logs.

@@ -32,6 +32,10 @@ placed cells with taps and the tree excluded; area is standard-cell area.
    signoff-2  nlc_lane    sign-off     +38.3    0.0      +7.7    n/a         0      32,583    4,423.5
    signoff-2  nlc_window  sign-off     +49.1    0.0      +8.3    n/a         0      14,782    2,216.2
    signoff-2  nlc_slice   sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
+   signoff-3  nlc_lane    sign-off     +38.3    0.0      +7.7    n/a         0      32,583    4,423.5
+   signoff-3  nlc_window  sign-off     +49.1    0.0      +8.3    n/a         0      14,782    2,216.2
+   signoff-3  nlc_slice   sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
+   signoff-3  nlc_slice   flat timing  +28.2    0.0      +8.5    n/a         n/a    n/a       n/a
    =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
@@ -39,7 +43,14 @@ Hold is the worst of SS and FF after routing. place-2 is the first
 placement on the resized partitions (specification, section 8). flat-1
 times the routed slice flat across both levels (its record).
 
+Slack, hold and IR figures of the sign-off runs are estimates: the
+SRAM's timing view is typical-only and derated by 10%, the slice times
+the partitions through their abstract views, and IR rests on 1.5 mW per
+SRAM and an assumed 16 um bump pad. signoff-3 is one clean run of make
+signoff on commit f2839b5 from an empty build folder, with every own
+check; bench-2 and class-search-1 are recorded in their own files.
+
 runs/signoff.csv is written by ``signoff run LEVEL --record`` and holds
-the figures of run signoff-2, against which the sign-off command's record
+the figures of run signoff-3, against which the sign-off command's record
 check compares later runs. runs/excerpts/ holds the check lines of each
 whole sign-off run.

@@ -17,14 +17,14 @@ them, the east strip on the right and the south channel below.
 
 ## Status
 
-Every level is signed off: the whole sign-off run of each level,
-the lane, the window partition and the slice, ends in SIGNOFF PASS, and
-signoff/pending is empty. The project's own checks pass on the same
-layout. The figures come from run signoff-2 on the layout of commit
-91dcbdf, with the later checks (IR sum with the pin term, bus plan,
-timing model, hold buffers, class-sum search) run on the same layout.
-A clean release run of this commit from an empty build folder has not
-completed yet.
+Every level is signed off: run signoff-3, one clean run of
+`make signoff` on commit f2839b5 in a fresh clone with an empty build
+folder, ends in SIGNOFF PASS at the lane, the window partition and the
+slice, with every own check passing on the same build, and
+signoff/pending is empty. The release runs with `--release` were not run
+on that build, so this commit is not declared release 1.0. Every figure
+in the table comes from run signoff-3 and the own checks of that build;
+the layout repeats that of run signoff-2.
 
 Figures marked (e) are
 estimates: timing rests on the SRAM's typical-only Liberty with the 10%
@@ -36,38 +36,38 @@ pins.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lane PASS, window PASS, slice PASS | signoff-2 |
-| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | signoff-2, flat-2 |
-| Hold at SS and FF (e) | slack >= 0 | lane +7.7 ps, window +8.3 ps, top +9.8 ps; flat +8.5 ps | signoff-2, flat-2 |
-| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | flat-2 |
-| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | signoff-2 |
-| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.958%; along the partition pins 0.279%; sum 1.543% | signoff-2, ir-sum |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, window PASS, slice PASS | signoff-3 |
+| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | signoff-3 |
+| Hold at SS and FF (e) | slack >= 0 | lane +7.7 ps, window +8.3 ps, top +9.8 ps; flat +8.5 ps | signoff-3 |
+| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | signoff-3 |
+| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | signoff-3 |
+| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.958%; along the partition pins 0.279%; sum 1.543% | signoff-3 |
 | Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | bench-2 |
 | Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | bench-2 |
-| Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole RTL | signoff-2 (slice) |
-| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window 30 of 30 and 20 of 20, slice 29 of 30 and 19 of 20 | signoff-2, class-search-1 |
-| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 925; every chain of every level shifts | scan-shift |
-| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | cell-share |
-| Starting utilization | lane 54%, window 58% | 52.6%, 58.0% | floorplan check |
-| Channels between partitions | at most 12 um | 12.000 um | floorplan check |
-| Outline | lane 8,761, window 3,386, slice 50,355 um2 | 8,760.96, 3,385.77, 50,354.29 um2 | signoff-2 |
-| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | bus-check |
-| Timing model against flat timing (e) | within the stated tolerance | every port group at SS and FF | model-check |
-| Cells at all levels, as sign-off counts them | about 126,000 | 125,793 | signoff-2 |
-| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,583 / 14,782 / 17,010 | signoff-2 |
-| Hold buffers | none set | lane 2,347, window 1,601, top 4,189 (2,114 in c0) | hold-buffers |
-| Power at TT on the bench workload | none set | lane 35.3 mW, window 6.84 mW, slice 162.0 mW (partitions included) | signoff-2 |
+| Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole RTL | signoff-3 (slice) |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window 30 of 30 and 20 of 20, slice 29 of 30 and 19 of 20 | signoff-3, class-search-1 |
+| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 925; every chain of every level shifts | signoff-3 |
+| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | signoff-3 |
+| Starting utilization | lane 54%, window 58% | 52.6%, 58.0% | signoff-3 |
+| Channels between partitions | at most 12 um | 12.000 um | signoff-3 |
+| Outline | lane 8,761, window 3,386, slice 50,355 um2 | 8,760.96, 3,385.77, 50,354.29 um2 | signoff-3 |
+| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | signoff-3 |
+| Timing model against flat timing (e) | within the stated tolerance | every port group at SS and FF | signoff-3 |
+| Cells at all levels, as sign-off counts them | about 126,000 | 125,793 | signoff-3 |
+| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,583 / 14,782 / 17,010 | signoff-3 |
+| Hold buffers | none set | lane 2,347, window 1,601, top 4,189 (2,114 in c0) | signoff-3 |
+| Power at TT on the bench workload | none set | lane 35.3 mW, window 6.84 mW, slice 162.0 mW (partitions included) | signoff-3 |
 
 ## Closed and open
 
-Closed: SIGNOFF PASS at both partitions and the top, flat timing across
-both levels with insertion and skew, the 25-cycle latency and the
+Closed: one clean run (signoff-3) with SIGNOFF PASS at both partitions
+and the top, flat timing across both levels with insertion and skew, the 25-cycle latency and the
 throughput in the bench, the outline at RTL freeze, the bus plan against
 the routed design, the hand-off views and their timing model check, and
 every own check of the routed levels.
 
-Open: the clean run of `make signoff` from an empty build folder on this
-commit, with the release bars, and the items under Known weaknesses.
+Open: the release runs with `--release`, and the items under Known
+weaknesses.
 
 ## Hand-off views
 
