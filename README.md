@@ -106,7 +106,7 @@ report, a review finding or a failing test.
 | tb/ | self-checking top-level testbench |
 | constraints/ | SDC for each level, modes func and shift |
 | flow/ | layout and hand-off scripts and settings for each level |
-| scripts/ | the project's own checks and helpers of the flow |
+| scripts/ | the project's own checks and scripts that the flow calls |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
 | signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification, interfaces, bus plan, design review, integration notes |
