@@ -222,9 +222,9 @@ sign-off at TT on the bench workload, and the current follows from it at
    VDD current at 0.7 V               231 mA      run signoff-2
    Mean current per VDD bump          14.5 mA     run signoff-2
    Mean current per VSS bump          9.6 mA      run signoff-2
-   Static drop, slice (VDD)           0.958%      run signoff-2
+   Static drop, slice (VDD)           0.957%      run release-1
    Static drop, worst partition       0.306%      run signoff-2
-   Static drop, sum (limit 2.5%)      1.543%      run signoff-3
+   Static drop, sum (limit 2.5%)      1.542%      run release-1
    =================================  ==========  ================
 
 32 slices draw 32 times the power and current. The drop is counted from

@@ -696,8 +696,8 @@ whose band lies over the SRAM row and whose east stub reaches 4.26 um
 past its last via. The stubs differ between lanes because the lanes'
 origins fall at different phases of the 5.4 um M7 pitch. A stretch of
 5.4 um under the same density and a 5.4 um band reads 0.45 mV. With the
-lane's own 0.306% and the slice's 0.958%, the sum is 1.543% of the
-supply.
+lane's own 0.306% and the slice's 0.957% (run release-1), the sum is
+1.542% of the supply.
 
 The peak density holds only while power is spread over the cells'
 area in proportion to it. A cluster of cells that draw more for their

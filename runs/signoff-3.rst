@@ -28,7 +28,7 @@ The whole runs ended as follows.
    ==========  ======  ============  ========  ========  ========  ========
    nlc_lane    29      SIGNOFF PASS  +38.3     +7.7      0.306%    35.3 mW
    nlc_window  27      SIGNOFF PASS  +49.1     +8.3      0.196%    6.84 mW
-   nlc_slice   30      SIGNOFF PASS  +65.5     +9.8      0.958%    162 mW
+   nlc_slice   30      SIGNOFF PASS  +65.5     +9.8      0.957%    162 mW
    ==========  ======  ============  ========  ========  ========  ========
 
 Setup is the worst slack at SS and hold the worst of SS, TT and FF, in
@@ -55,13 +55,17 @@ The project's checks ran on the same build after the whole runs.
    SLVT share              lane 33.2%, window 2.1%, top 3.6%
    floorplan               every level meets its targets
    four-state reset        XCHECK PASS
-   IR sum                  0.306% + 0.279% along the pins + 0.958% = 1.543%
+   IR sum                  0.306% + 0.279% along the pins + 0.957% = 1.542%
    hold buffers            lane 2,347, window 1,601, top 4,189 (runs/hold-buffers-1.txt)
    class-sum search        7 claims pass
    bus plan                BUS PLAN PASS
    timing model            MODEL CHECK PASS at SS and FF, largest 7.0 of 13.7 ps
    hand-off views          GDS, abstract and flat netlist checks pass
    ======================  ==========================================================
+
+The slice's drop and the IR sum read 0.958% and 1.543% in the first text
+of this record, taken from the IR sum's margin line (0.958% to spare);
+the run printed 0.957% for the slice and 1.542% for the sum.
 
 3 Not run or open
 =================
