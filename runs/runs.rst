@@ -36,6 +36,10 @@ placed cells with taps and the tree excluded; area is standard-cell area.
    signoff-3  nlc_window  sign-off     +49.1    0.0      +8.3    n/a         0      14,782    2,216.2
    signoff-3  nlc_slice   sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
    signoff-3  nlc_slice   flat timing  +28.2    0.0      +8.5    n/a         n/a    n/a       n/a
+   release-1  nlc_lane    release      +38.3    0.0      +7.7    n/a         0      32,583    4,423.5
+   release-1  nlc_window  release      +49.1    0.0      +8.3    n/a         0      14,782    2,216.2
+   release-1  nlc_slice   release      +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
+   release-1  nlc_slice   flat timing  +28.2    0.0      +8.5    n/a         n/a    n/a       n/a
    =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
@@ -48,9 +52,12 @@ SRAM's timing view is typical-only and derated by 10%, the slice times
 the partitions through their abstract views, and IR rests on 1.5 mW per
 SRAM and an assumed 16 um bump pad. signoff-3 is one clean run of make
 signoff on commit f2839b5 from an empty build folder, with every own
-check; bench-2 and class-search-1 are recorded in their own files.
+check. release-1 is one clean run of make signoff on commit ebfa6d5,
+with every own check, followed by the release runs (``--release``) of
+every level on the same build; it is release 1.0. bench-2 and
+class-search-1 are recorded in their own files.
 
 runs/signoff.csv is written by ``signoff run LEVEL --record`` and holds
-the figures of run signoff-3, against which the sign-off command's record
-check compares later runs. runs/excerpts/ holds the check lines of each
+the figures of run signoff-3; run release-1 wrote it again unchanged, and
+its release runs passed the sign-off command's record check against it. runs/excerpts/ holds the check lines of each
 whole sign-off run.

@@ -17,14 +17,19 @@ them, the east strip on the right and the south channel below.
 
 ## Status
 
-Every level is signed off: run signoff-3, one clean run of
-`make signoff` on commit f2839b5 in a fresh clone with an empty build
-folder, ends in SIGNOFF PASS at the lane, the window partition and the
-slice, with every own check passing on the same build, and
-signoff/pending is empty. The release runs with `--release` were not run
-on that build, so this commit is not declared release 1.0. Every figure
-in the table comes from run signoff-3 and the own checks of that build;
-the layout repeats that of run signoff-2.
+This commit is release 1.0. Its RTL, constraints, flow, checks and
+sign-off configurations are those of commit ebfa6d5; it adds the record
+of run release-1 and corrects two IR figures in the documents. Run
+release-1 ran `make signoff` on commit ebfa6d5 in a fresh clone with an
+empty build folder, which laid out every level to GDS, built the
+hand-off views, ran the whole sign-off of each level with `--record` and
+then every own check, and then ran
+`signoff run signoff/LEVEL.toml --release` at the lane, the window
+partition and the slice on that build. Every one of these runs ends in
+SIGNOFF PASS, every own check passes, and signoff/pending is empty, so
+nothing is open at sign-off. Every figure in the table comes from run
+release-1, whose record is in runs/; the final DEF of every level equals
+that of run signoff-3 byte for byte.
 
 Figures marked (e) are
 estimates: timing rests on the SRAM's typical-only Liberty with the 10%
@@ -36,44 +41,49 @@ pins.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | lane PASS, window PASS, slice PASS | signoff-3 |
-| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | signoff-3 |
-| Hold at SS and FF (e) | slack >= 0 | lane +7.7 ps, window +8.3 ps, top +9.8 ps; flat +8.5 ps | signoff-3 |
-| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | signoff-3 |
-| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | signoff-3 |
-| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.958%; along the partition pins 0.279%; sum 1.543% | signoff-3 |
-| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | bench-2 |
-| Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | bench-2 |
-| Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole RTL | signoff-3 (slice) |
-| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window 30 of 30 and 20 of 20, slice 29 of 30 and 19 of 20 | signoff-3, class-search-1 |
-| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 925; every chain of every level shifts | signoff-3 |
-| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | signoff-3 |
-| Starting utilization | lane 54%, window 58% | 52.6%, 58.0% | signoff-3 |
-| Channels between partitions | at most 12 um | 12.000 um | signoff-3 |
-| Outline | lane 8,761, window 3,386, slice 50,355 um2 | 8,760.96, 3,385.77, 50,354.29 um2 | signoff-3 |
-| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | signoff-3 |
-| Timing model against flat timing (e) | within the stated tolerance | every port group at SS and FF | signoff-3 |
-| Cells at all levels, as sign-off counts them | about 126,000 | 125,793 | signoff-3 |
-| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,583 / 14,782 / 17,010 | signoff-3 |
-| Hold buffers | none set | lane 2,347, window 1,601, top 4,189 (2,114 in c0) | signoff-3 |
-| Power at TT on the bench workload | none set | lane 35.3 mW, window 6.84 mW, slice 162.0 mW (partitions included) | signoff-3 |
+| Sign-off | SIGNOFF PASS at every level, release bars | lane PASS (30 checks), window PASS (28), slice PASS (31), all with `--release` | release-1 |
+| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | release-1 |
+| Hold at SS and FF (e) | slack >= 0 | lane +7.7 ps, window +8.3 ps, top +9.8 ps; flat +8.5 ps | release-1 |
+| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | release-1 |
+| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | release-1 |
+| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.957%; along the partition pins 0.279%; sum 1.542% | release-1 |
+| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | release-1 |
+| Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | release-1 |
+| Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole RTL | release-1 (slice) |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window 30 of 30 and 20 of 20, slice 29 of 30 and 19 of 20 | release-1 |
+| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 925; every chain of every level shifts | release-1 |
+| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | release-1 |
+| Starting utilization | lane 54%, window 58% | 52.6%, 58.0% | release-1 |
+| Channels between partitions | at most 12 um | 12.000 um | release-1 |
+| Outline | lane 8,761, window 3,386, slice 50,355 um2 | 8,760.96, 3,385.77, 50,354.29 um2 | release-1 |
+| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | release-1 |
+| Timing model against flat timing (e) | within the stated tolerance | every port group at SS and FF | release-1 |
+| Cells at all levels, as sign-off counts them | about 126,000 | 125,793 | release-1 |
+| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,583 / 14,782 / 17,010 | release-1 |
+| Hold buffers | none set | lane 2,347, window 1,601, top 4,189 (2,114 in c0) | release-1 |
+| Power at TT on the bench workload | none set | lane 35.3 mW, window 6.84 mW, slice 162.0 mW (partitions included) | release-1 |
 
 ## Closed and open
 
-Closed: one clean run (signoff-3) with SIGNOFF PASS at both partitions
-and the top, flat timing across both levels with insertion and skew, the 25-cycle latency and the
+Closed: release 1.0 (run release-1), with SIGNOFF PASS at both
+partitions and the top in the recorded and the release runs, flat timing
+across both levels with insertion and skew, the 25-cycle latency and the
 throughput in the bench, the outline at RTL freeze, the bus plan against
 the routed design, the hand-off views and their timing model check, and
 every own check of the routed levels.
 
-Open: the release runs with `--release`, and the items under Known
-weaknesses.
+Open: the items under Known weaknesses. No sign-off check fails, but two
+planned figures are missed (the lane starts at 52.6% utilization
+against the 54% of the requirements, and the clock's mean insertion is
+532 ps against the 500 ps plan), the design weakness of the
+specification, section 3.7, stands, and the rest are thin margins,
+estimates, assumptions and checks narrower than they could be.
 
 ## Hand-off views
 
 `make handoff` builds the views that chip integration takes, from the
 routed databases of the same build, into `build/handoff/`. Nothing of it
-is committed. The integration notes (doc/integration.rst) describe each
+is committed. The integration notes, section 11, describe each
 view and how the chip uses it.
 
 | View | File in build/handoff |
@@ -88,7 +98,8 @@ view and how the chip uses it.
 | Hashes of every view and its routed sources | MANIFEST.sha256 |
 
 The partition budgets are the partitions' constraints and the
-specification, section 11, and the bus plan is doc/bus_plan.rst.
+specification, section 11, and the bus plan is the document of that
+name in doc/.
 
 ## RTL freeze
 
@@ -107,7 +118,7 @@ report, a review finding or a failing test.
 | constraints/ | SDC for each level, modes func and shift |
 | flow/ | layout and hand-off scripts and settings for each level |
 | scripts/ | the project's own checks and scripts that the flow calls |
-| tools/ | everything that names the synthesis, layout, simulation and equivalence tools; see tools/README.rst |
+| tools/ | everything that names the synthesis, layout, simulation and equivalence tools, with their own README |
 | signoff/ | sign-off configurations and the locked limits |
 | doc/ | specification, interfaces, bus plan, design review, integration notes |
 | runs/ | table of runs and a record of each deciding run |
@@ -117,7 +128,7 @@ report, a review finding or a failing test.
 
 The flow needs the ASAP7 kit and OpenROAD-flow-scripts' platform files in
 `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys, KLayout, Verilator, Python 3
-with docutils, the tools listed in tools/README.rst, and the sign-off
+with docutils, the tools listed in the tools README (section 1), and the sign-off
 command `signoff`, which judges every level. Only its `SIGNOFF PASS`
 counts as signed off.
 
@@ -132,9 +143,13 @@ counts as signed off.
 
 `build/` holds every result and is rebuilt from the committed files. A
 stage reruns only when the content of its inputs changes.
-A release runs `signoff run signoff/LEVEL.toml --release` for every
-level on the build of a clean `make signoff`, which records its figures
-first.
+A release runs `make signoff` in a fresh clone with an empty build
+folder, which records its figures first, and then, on that build, one
+level at a time:
+
+    signoff run signoff/nlc_lane.toml -j 8 --release
+    signoff run signoff/nlc_window.toml -j 8 --release
+    signoff run signoff/nlc_slice.toml -j 8 --release
 
 ## Testing
 
@@ -199,6 +214,10 @@ plants each of them again in every whole run.
   run draws more.
 - The scan shift simulation runs at zero delay; hold on the chain links is
   left to timing in shift mode, and capture is not simulated.
+- The timing model check compares the functional views at SS and FF
+  with flat timing; the TT and shift views are written in the same way
+  and are not compared, and the model rests on the same flat timing that
+  the check compares it with (integration notes, section 11.5).
 - The router does not hold a feedthrough bus to its pin layer, so the bus
   plan records the layer shares that were built (M4 and M6 at 68 to 87%),
   and the bus check's cell ranges in the channels are the built hold
