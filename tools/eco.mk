@@ -24,8 +24,8 @@ layout_in = LEVEL=$(1) BUILD_DIR=$(2) THREADS=$(THREADS) SIGNOFF_MODE=func \
 
 # A routed netlist against patched RTL, through the stages of the
 # patched RTL's own synthesis, as eqcheck_run does for a placed one.
-# eqcheck_in LEVEL, DESIGN, NETLIST, SYNTH_DIR, OUT_DIR, FILES, EXTRA
-eqcheck_in = python3 tools/eqcheck.py $(1) \
+# equivalence_in LEVEL, DESIGN, NETLIST, SYNTH_DIR, OUT_DIR, FILES, EXTRA
+equivalence_in = python3 tools/eqcheck.py $(1) \
   --design $(2) --netlist $(3) \
   --stages $(4)/stages --registers $(4)/registers.tsv \
   --out $(5) --threads $(THREADS) --wall $(EQCHECK_WALL) \
