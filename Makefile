@@ -206,9 +206,14 @@ early-%: FORCE
 
 .PHONY: xcheck ci
 
-# Four-state check that no control output is unknown after reset
-xcheck:
-	sh tools/xcheck.sh $(BUILD)/xcheck
+# The project's own checks read the levels that are handed over: the
+# lanes of release 1.0, and the window and slice after the ECO.
+CHECK_ROOT = $(ECO1)
+
+# Four-state check that no control output is unknown after reset, on
+# the patched sources
+xcheck: eco1-sources
+	sh tools/xcheck.sh $(BUILD)/xcheck designs/nlc_slice_eco1.json $(ECO1_SRC)/rtl/sim
 
 # The landing checks, as continuous integration runs them
 ci:
@@ -216,24 +221,26 @@ ci:
 
 # SLVT share of each routed level
 .PHONY: cell-share
-cell-share: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
+cell-share: eco1
 	status=0; for level in $(LEVELS); do \
-	  python3 scripts/cell_share.py $$level $(BUILD)/$$level/final/$$level.v || status=1; \
+	  python3 scripts/cell_share.py $$level $(CHECK_ROOT)/$$level/final/$$level.v || status=1; \
 	done; exit $$status
 
 # Routed slice timed flat across both levels, with clock insertion
 # and skew, at every corner and mode
 .PHONY: flat-timing
-flat-timing:
-	FLAT_DIR=$(BUILD)/flat THREADS=$(THREADS) sh scripts/flat_timing.sh \
+flat-timing: eco1
+	LEVEL_ROOT=$(CHECK_ROOT) FLAT_DIR=$(BUILD)/flat THREADS=$(THREADS) sh scripts/flat_timing.sh \
 	  SS:func SS:shift TT:func FF:func FF:shift
 
-# Floorplan and scan targets of a placed level
+# Floorplan and scan targets of a placed level. The ECO places cells
+# in free sites of the released floorplan, which it keeps.
 check-floorplan-%: $(BUILD)/%/3_place.odb
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Every level rebuilt to GDS, the whole sign-off of each, partitions
-# first, then the project's own checks. Runs outside CI. The hand-off
+# Every level rebuilt to GDS and the ECO applied, the whole sign-off
+# of each level of release 1.0 and of the ECO'd window and slice,
+# partitions first, then the project's own checks. Runs outside CI. The hand-off
 # views are built beside the partitions' runs, since the slice's fault
 # check plants a fault in the model writer and reads their sessions. Each whole run
 # writes its figures to runs/signoff.csv. A release then runs each
@@ -242,20 +249,23 @@ check-floorplan-%: $(BUILD)/%/3_place.odb
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
-signoff: layout
+signoff: layout eco1 eco1-sources $(ECO1_WINDOW)/synth/nlc_window.v
 	@mkdir -p $(BUILD)
 	$(MAKE) -j 2 handoff THREADS=3 > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
 	  signoff run signoff/nlc_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS); lane=$$?; \
 	  signoff run signoff/nlc_window.toml -j $(THREADS) $(SIGNOFF_FLAGS); window=$$?; \
+	  signoff run signoff/nlc_window_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS); window_eco1=$$?; \
 	  wait $$handoff; views=$$?; tail -5 $(BUILD)/handoff.log; \
-	  [ $$lane -eq 0 ] && [ $$window -eq 0 ] && [ $$views -eq 0 ]
-	signoff run signoff/nlc_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	  [ $$lane -eq 0 ] && [ $$window -eq 0 ] && [ $$window_eco1 -eq 0 ] && [ $$views -eq 0 ]
+	signoff run signoff/nlc_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS); slice=$$?; \
+	  signoff run signoff/nlc_slice_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS); slice_eco1=$$?; \
+	  [ $$slice -eq 0 ] && [ $$slice_eco1 -eq 0 ]
 	$(MAKE) -k -j 3 own-checks THREADS=4
 
 # The project's own checks of the routed levels, each run even where
 # another fails
 OWN_CHECKS := xcheck cell-share flat-timing scan-shift hold-buffers ir-sum class-search bus-check \
-              model-check \
+              model-check eco1-equivalence release-defs \
               $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 .PHONY: own-checks ir-sum
@@ -264,8 +274,8 @@ own-checks: $(OWN_CHECKS)
 # Routed buses against the bus plan's layers, repeaters, stations and
 # cycles
 .PHONY: bus-check
-bus-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v)
-	python3 scripts/bus_check.py --build $(BUILD) --plan doc/bus_plan.rst
+bus-check: eco1
+	python3 scripts/bus_check.py --build $(CHECK_ROOT) --plan doc/bus_plan.rst
 
 # Value ranges of the lane's class sums over every decision input
 .PHONY: class-search
@@ -274,25 +284,33 @@ class-search:
 
 # Partition, pin and top drop against the summed budget
 ir-sum:
-	python3 scripts/ir_sum.py --lane $(BUILD)/signoff/nlc_lane --window $(BUILD)/signoff/nlc_window \
-	  --slice $(BUILD)/signoff/nlc_slice
+	python3 scripts/ir_sum.py --lane $(BUILD)/signoff/nlc_lane --window $(BUILD)/signoff/nlc_window_eco1 \
+	  --slice $(BUILD)/signoff/nlc_slice_eco1
 
 # Hold buffers of each routed level, and of the slice by channel
 .PHONY: hold-buffers
-hold-buffers:
-	python3 scripts/hold_buffers.py $(BUILD)/hold_buffers.txt --build $(BUILD)
+hold-buffers: eco1
+	python3 scripts/hold_buffers.py $(BUILD)/hold_buffers.txt --build $(CHECK_ROOT)
 
 # Shift through every scan chain of a routed level. The slice reads
 # the partitions' netlists as well. Nothing is rebuilt.
-SCAN_NETLISTS_nlc_lane   := $(BUILD)/nlc_lane/final/nlc_lane.v
-SCAN_NETLISTS_nlc_window := $(BUILD)/nlc_window/final/nlc_window.v
-SCAN_NETLISTS_nlc_slice  := $(BUILD)/nlc_slice/final/nlc_slice.v \
+SCAN_NETLISTS_nlc_lane   = $(CHECK_ROOT)/nlc_lane/final/nlc_lane.v
+SCAN_NETLISTS_nlc_window = $(CHECK_ROOT)/nlc_window/final/nlc_window.v
+SCAN_NETLISTS_nlc_slice  = $(CHECK_ROOT)/nlc_slice/final/nlc_slice.v \
                             $(SCAN_NETLISTS_nlc_lane) $(SCAN_NETLISTS_nlc_window)
 
 .PHONY: scan-shift
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 
-scan-shift-%: FORCE
-	THREADS=$(THREADS) sh tools/scan_shift.sh $* $(BUILD)/$*/scan_shift $(SCAN_NETLISTS_$*)
+scan-shift-%: eco1
+	THREADS=$(THREADS) sh tools/scan_shift.sh $* $(CHECK_ROOT)/$*/scan_shift $(SCAN_NETLISTS_$*)
 
+# The released final DEFs, rebuilt, against their hashes of release
+# 1.0
+.PHONY: release-defs
+release-defs:
+	sha256sum -c runs/release-1.0-defs.sha256
+
+include tools/eco.mk
+include flow/eco1.mk
 include flow/handoff.mk
