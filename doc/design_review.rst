@@ -123,7 +123,7 @@ fix, and the test or run that shows the fix.
      - medium
      - A 13-bit validity history sets a no-train bit in the entry, and LMS
        skips every readback until 2,048 valid groups have entered since
-       reset.
+       reset (lengthened by R16).
      - Testbench with gaps and early decisions after reset; the four-state
        simulation shows no unknown control output after reset.
    * - R11
@@ -183,3 +183,27 @@ fix, and the test or run that shows the fix.
      - Floorplan check in CI holds each partition's starting utilization
        within three points of its target and every channel at 12 um or
        less.
+   * - R16
+     - After release 1.0, with a decision word that reaches lane 3 before
+       its group's LLRs have left the slice (a decoder fault or a link
+       error): the word for group 2,032+4j reads address 127 in the edges
+       after the 2,048th valid group, before that entry is written. The
+       warm-up had ended at that group, so a readback of power-up content
+       with stale and no-train bits 0 moved every coefficient. Lane 3's
+       last first-pass entry is written up to 20 edges after the group, so
+       readbacks in the 27 edges from the end of the warm-up were exposed.
+       After any later reset the same entry still holds the previous run's
+       content, so the case did not need random power-up content.
+     - medium
+     - The warm-up ends 32 edges after the 2,048th valid group, once every
+       lane has written every entry of the first 2,048 groups; the exact
+       need is 27 edges, so the margin is five (specification, sections 3.7
+       and 4.5). Made as an ECO on the released window by five scan flops
+       that extend the group count and 19 gates; the lanes and the top are
+       unchanged.
+     - A directed testbench case sends decision words that read unwritten
+       entries from each lane at every readback edge from the end of the
+       old warm-up to 31 edges after it, over several resets, and checks
+       against the model that none is trained on and that the first lawful
+       readback trains. It fails on the release 1.0 RTL and passes on the
+       ECO; a planted fault that restores the old warm-up is caught.

@@ -104,7 +104,19 @@ one register or resource.
    Reset in mid-transfer                         dec_ready is 0 after edge r+4; a word accepted
                                                  at or before that edge is lost with the FIFO
                                                  contents
+   Decision word for an entry not written since  the readback is never trained on
+   reset
    ============================================  =================================================
+
+The LMS engine trains on no readback until its warm-up has ended
+(specification, section 4.5). Let w be the edge at which the slice samples
+its 2,048th valid group (``sym_valid`` 1) since reset. A decision word
+launched by the dispatcher at edge t reaches the engine at edge t+8, so the
+first readback that can be trained on after reset comes from a word
+launched at edge w+24, at the earliest one that completes its handshake at
+edge w+23 with the FIFO empty. Every earlier readback is skipped. An entry
+not written since reset is never trained on, whatever the order and timing
+of the decision words.
 
 5 Partition ports
 =================

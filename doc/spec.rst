@@ -235,13 +235,25 @@ edge ``e+2`` with:
 
 The readback register holds valid = 0 in every other cycle. The lane's
 ``rb_out`` is its own readback register when that is valid, else its
-``rb_in`` (a feedthrough). An entry not written since reset gives an
-undefined payload and stale bit. The warm-up of 4.5 keeps every such entry
-from the LMS engine for decision words that keep the decoder's contract,
-which returns a decision only after its group's LLRs have left the slice.
-A word that breaks it can reach the engine in the 20 or so edges after
-the warm-up ends, before the last entries of the first 2,048 groups are
-written, and its readback is then undefined.
+``rb_in`` (a feedthrough). A readback that lane j loads at edge e+2 enters
+the window partition's readback input register at edge e+4+j, so the
+readback captured there at edge a was read from lane j's SRAMs at edge
+a-3-j.
+
+An entry not written since reset gives an undefined payload, stale bit and
+no-train bit. The LMS engine never trains on such an entry: its warm-up
+(4.5) ends only after every lane has written every entry of the first
+2,048 valid groups since reset, and every entry is written by one of
+those groups. This holds for any order of decision words, including words
+that reach a lane before their group's LLRs have left the slice (a decoder
+fault or a link error).
+
+After the warm-up, a word that reaches the lane before its own group's
+entry is written reads the entry of the group 2,048 valid groups earlier
+at that address. The stored tag[15:7] then differs from the word's, so the
+readback is stale and is not trained on. The two tags are equal only when
+the group numbers differ by a multiple of 2^20, which no decision delay
+within the decoder's contract can reach.
 
 4 Window partition function
 ===========================
@@ -322,7 +334,8 @@ A readback captured in the partition's readback input register at edge a
 is accepted when, with the register values after edge a:
 
 * LMS_CTRL enable is 1
-* at least 2,048 valid groups have entered the input register since reset
+* the warm-up has ended: the 2,048th valid group since reset entered the
+  input register at edge a-32 or earlier
 * no COEF write took place at an edge in a-2111 to a (hold-off)
 * its stale and no-train bits are 0
 
@@ -338,8 +351,22 @@ An accepted readback updates every coefficient at edge a+6 (commit):
 A COEF write or a LMS_CTRL write with enable 0 at any edge from a+1 to a+6
 cancels the update in full. Writes to COEF addresses from K to 15 are
 ignored, and neither start a hold-off nor cancel an update. Reset clears
-the hold-off and the warm-up count. A COEF write thus always wins over an update
-that would commit at the same edge. Readbacks arrive at least four cycles
+the hold-off and restarts the warm-up. A COEF write thus always wins over an update
+that would commit at the same edge.
+
+The warm-up's length follows from the last store writes of the first
+2,048 valid groups. Let w be the edge at which group 2,047 enters the input
+register. Lane j stores groups 16k+4j (4.2), the last of them group
+2,032+4j, which entered at edge w-15+4j or earlier, since each valid group
+takes at least one edge. Its entry is written at the edge that ends lane
+stage L10, 20+j edges after it entered (3.6 and section 6), so at edge
+w+5+5j or earlier. A write goes one edge later from the buffer only when
+the lane reads at its edge, and that read returns the old entry, while the
+lane's next read comes four or more edges later. Lane j reads for the
+readback of edge a at edge a-3-j (3.7), so every read returns a written
+entry once a-3-j is at least w+6+5j for each lane, that is from a = w+27
+(lane 3). The warm-up ends at a = w+32, five edges later, as margin. Every
+earlier readback is refused whatever its stale and no-train bits hold. Readbacks arrive at least four cycles
 apart, so updates in the engine's pipeline never collide, and their effects
 add in order of acceptance.
 
@@ -427,8 +454,10 @@ Symbols sampled by the window partition's input register while it is in
 reset are dropped. Every group whose LLRs would leave at edge r+7 or later
 is lost: it leaves with ``llr_valid`` 0. Stations and lane pipelines have
 no reset; a reset of 16 cycles or more flushes them with invalid groups.
-Words in the FIFO or on their way to the partitions are lost. A reset of the slice alone restarts the group count, and
-the decoder realigns on llr_mark (5.4).
+Words in the FIFO or on their way to the partitions are lost. A lane
+drops sample writes while it is in reset. A reset of the slice alone
+restarts the group count and the warm-up of 4.5, and the decoder realigns
+on llr_mark (5.4).
 
 5.4 Frame alignment
 -------------------

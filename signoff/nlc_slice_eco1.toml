@@ -324,4 +324,5 @@ needs   = ["build/nlc_lane/final/nlc_lane.v", "build/nlc_lane/final/nlc_lane.spe
 [[fault]]
 name  = "eco1_warmup_restored"
 patch = "tests/faults/eco1_warmup_restored.patch"
-fails = "bench:run/test=unwritten,seed=12"
+build = "make eco1-sources"
+fails = "bench:run/test=unwritten,seed=12,sram_random"
