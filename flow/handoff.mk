@@ -8,15 +8,19 @@
 # after the whole sign-off runs.
 # Each timing session reads the flat slice and takes about three
 # minutes at THREADS=4.
+# HANDOFF_ROOT is the folder that holds the three routed levels, each
+# in a folder of its own name, and HANDOFF the folder written.
 
-HANDOFF         := $(BUILD)/handoff
+HANDOFF_ROOT    ?= $(BUILD)
+HANDOFF         ?= $(BUILD)/handoff
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_MODES   := func shift
 CORNER_ss := SS
 CORNER_tt := TT
 CORNER_ff := FF
 
-ROUTED := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).v $(BUILD)/$(level)/final/$(level).spef)
+ROUTED := $(foreach level,$(LEVELS),$(HANDOFF_ROOT)/$(level)/final/$(level).v \
+            $(HANDOFF_ROOT)/$(level)/final/$(level).spef)
 HANDOFF_FLAT := $(ROUTED) flow/handoff_flat.tcl flow/platform.tcl
 
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -35,10 +39,10 @@ handoff: $(HANDOFF)/MANIFEST.sha256
 	@cat $(HANDOFF)/gds/check.txt $(HANDOFF)/lef/check.txt $(HANDOFF)/netlist/check.txt \
 	  | grep -E '^(PASS|FAIL)'
 
-# A timing session fails on an error, or on a SPEF line that it
-# could not place.
+# A timing session reads the levels in HANDOFF_ROOT. It fails on an
+# error, or on a SPEF line that it could not place.
 # sta_session SCRIPT, LOG
-sta_session = sta -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
+sta_session = LEVEL_ROOT=$(HANDOFF_ROOT) sta -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1 \
   || { tail -20 $(2); exit 1; }; \
   if grep -qE '^Warning [0-9]+: .*\.spef line' $(2); then \
     grep -m 5 -E '^Warning [0-9]+: .*\.spef line' $(2); echo "$(2): SPEF not read whole"; exit 1; fi
@@ -52,12 +56,12 @@ sta_session = sta -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
 # layout stages.
 $(HANDOFF)/gds/check.txt: FORCE
 	@mkdir -p $(@D)
-	@if [ $(BUILD)/nlc_slice/final/nlc_slice.gds -ot $(BUILD)/nlc_slice/final/nlc_slice.def ]; then \
+	@if [ $(HANDOFF_ROOT)/nlc_slice/final/nlc_slice.gds -ot $(HANDOFF_ROOT)/nlc_slice/final/nlc_slice.def ]; then \
 	  echo "FAIL the slice's GDS is older than its DEF: make gds-nlc_slice"; exit 1; fi
-	cp $(BUILD)/nlc_slice/final/nlc_slice.gds $(@D)/nlc_slice.gds
+	cp $(HANDOFF_ROOT)/nlc_slice/final/nlc_slice.gds $(@D)/nlc_slice.gds
 	python3 scripts/handoff_check.py gds $(@D)/nlc_slice.gds \
-	  --def $(BUILD)/nlc_slice/final/nlc_slice.def \
-	  $(foreach level,$(PARTITIONS),--partition $(BUILD)/$(level)/final/$(level).gds) > $@.new \
+	  --def $(HANDOFF_ROOT)/nlc_slice/final/nlc_slice.def \
+	  $(foreach level,$(PARTITIONS),--partition $(HANDOFF_ROOT)/$(level)/final/$(level).gds) > $@.new \
 	  || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
@@ -68,13 +72,13 @@ $(HANDOFF)/gds/check.txt: FORCE
 # Written from the DEF, then read back in OpenROAD with the views
 # that the DEF's cells need and compared with the DEF.
 HANDOFF_LEF_VIEWS := $(wordlist 2,4,$(GDS_LEFS)) \
-                     $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+                     $(foreach level,$(PARTITIONS),$(HANDOFF_ROOT)/$(level)/views/$(level).lef)
 
-$(HANDOFF)/lef/nlc_slice.lef: $(BUILD)/nlc_slice/final/nlc_slice.def $(HANDOFF_LEF_VIEWS) \
+$(HANDOFF)/lef/nlc_slice.lef: $(HANDOFF_ROOT)/nlc_slice/final/nlc_slice.def $(HANDOFF_LEF_VIEWS) \
                               scripts/handoff_lef.py flow/handoff_lef_check.tcl
 	@mkdir -p $(@D)
 	python3 scripts/handoff_lef.py $< $@
-	HANDOFF_LEF=$@ HANDOFF_LEFS="$(HANDOFF_LEF_VIEWS)" \
+	HANDOFF_LEF=$@ HANDOFF_LEFS="$(HANDOFF_LEF_VIEWS)" LEVEL_ROOT=$(HANDOFF_ROOT) \
 	  openroad -exit -no_init -no_splash flow/handoff_lef_check.tcl > $(@D)/check.txt 2>&1; \
 	  status=$$?; grep -E '^(pins|PASS|FAIL)' $(@D)/check.txt; \
 	  if [ $$status -ne 0 ] || ! grep -q '^PASS' $(@D)/check.txt; then rm -f $@; exit 1; fi
@@ -119,18 +123,19 @@ $(HANDOFF)/sdc/nlc_slice_%.sdc: $(HANDOFF_FLAT) constraints/nlc_slice.sdc flow/h
 # one a single module.
 $(HANDOFF)/netlist/nlc_slice.v: $(ROUTED)
 	@mkdir -p $(@D)
-	cat $(foreach level,$(PARTITIONS) nlc_slice,$(BUILD)/$(level)/final/$(level).v) > $@
+	cat $(foreach level,$(PARTITIONS) nlc_slice,$(HANDOFF_ROOT)/$(level)/final/$(level).v) > $@
 
 $(HANDOFF)/netlist/nlc_slice_flat.v: $(ROUTED) flow/handoff_netlist.tcl scripts/handoff_check.py
 	@mkdir -p $(@D) $(HANDOFF)/logs
-	HANDOFF_OUT=$@ yosys -q -l $(HANDOFF)/logs/netlist.log -c flow/handoff_netlist.tcl > /dev/null \
+	HANDOFF_OUT=$@ LEVEL_ROOT=$(HANDOFF_ROOT) \
+	  yosys -q -l $(HANDOFF)/logs/netlist.log -c flow/handoff_netlist.tcl > /dev/null \
 	  || { tail -20 $(HANDOFF)/logs/netlist.log; rm -f $@; exit 1; }
 	python3 scripts/handoff_check.py netlist $@ \
-	  $(foreach level,$(LEVELS),--level $(BUILD)/$(level)/final/$(level).v) > $(@D)/check.txt \
+	  $(foreach level,$(LEVELS),--level $(HANDOFF_ROOT)/$(level)/final/$(level).v) > $(@D)/check.txt \
 	  || { cat $(@D)/check.txt; rm -f $@; exit 1; }
 
 define spef_rule
-$(HANDOFF)/spef/$(1).spef: $(BUILD)/$(1)/final/$(1).spef
+$(HANDOFF)/spef/$(1).spef: $(HANDOFF_ROOT)/$(1)/final/$(1).spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
@@ -141,8 +146,8 @@ $(foreach level,$(LEVELS),$(eval $(call spef_rule,$(level))))
 # Partition views and budgets
 # ================================================================
 
-HANDOFF_PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef \
-                             $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib) \
+HANDOFF_PARTITION_VIEWS := $(foreach level,$(PARTITIONS),$(HANDOFF_ROOT)/$(level)/views/$(level).lef \
+                             $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(level)/views/$(level)_$(corner).lib) \
                              constraints/$(level).sdc)
 
 $(HANDOFF)/partitions/views.done: $(HANDOFF_PARTITION_VIEWS)
@@ -154,36 +159,45 @@ $(HANDOFF)/partitions/views.done: $(HANDOFF_PARTITION_VIEWS)
 # Manifest
 # ================================================================
 
-# Hashes of every hand-off file and of the routed files it came from
+# Hashes of every hand-off file and of the routed files it came from.
+# A routed file is named from the build folder, so a root other than
+# the build's own shows in its path.
 $(HANDOFF)/MANIFEST.sha256: $(HANDOFF_FILES)
 	cd $(HANDOFF) && find . -type f ! -path './work/*' ! -path './logs/*' ! -name 'MANIFEST*' \
 	  ! -name '*.txt' ! -name '*.done' | sort | xargs sha256sum > MANIFEST.new
-	sha256sum $(ROUTED) $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).def) \
-	  | sed 's|  $(BUILD)/|  routed: |' >> $(HANDOFF)/MANIFEST.new
+	sha256sum $(ROUTED) $(foreach level,$(LEVELS),$(HANDOFF_ROOT)/$(level)/final/$(level).def) \
+	  | sed 's|  |  routed: |; s|routed: $(BUILD)/|routed: |' >> $(HANDOFF)/MANIFEST.new
 	mv $(HANDOFF)/MANIFEST.new $@
 
 # ================================================================
 # Model check
 # ================================================================
 
-# The functional views at SS and FF against flat timing of the
-# routed slice, port group by port group
+# Every Liberty view of the hand-off, each mode at each corner,
+# against flat timing of the routed slice, port group by port group
+MODEL_CHECK ?= $(BUILD)/model_check
+
+# Views timed side by side, each with THREADS threads
+CHECK_JOBS ?= 2
+
 .PHONY: model-check
 model-check: handoff
-	CHECK_DIR=$(BUILD)/model_check MODEL_DIR=$(HANDOFF)/lib THREADS=$(THREADS) sh scripts/model_check.sh
+	CHECK_DIR=$(MODEL_CHECK) MODEL_DIR=$(HANDOFF)/lib LEVEL_ROOT=$(HANDOFF_ROOT) THREADS=$(THREADS) \
+	  CHECK_JOBS=$(CHECK_JOBS) sh scripts/model_check.sh
 
 # The same views written again from the figures that the timing
 # sessions recorded, into a folder of their own, and checked there.
 # A change to the writer's last step shows without new sessions.
-REWRITE := $(BUILD)/model_rewrite
+REWRITE ?= $(BUILD)/model_rewrite
 
 .PHONY: model-check-rewrite
 model-check-rewrite:
 	@mkdir -p $(REWRITE)/lib
-	for views in func_ss func_ff; do \
+	for views in $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS))); do \
 	  python3 scripts/handoff_model.py --nominal $(HANDOFF)/work/$$views/nlc_slice_$${views}_nominal.lib \
 	    --figures $(HANDOFF)/work/$$views/nlc_slice_$${views}_figures.txt \
 	    --late $(REWRITE)/lib/nlc_slice_$${views}_late.lib \
 	    --early $(REWRITE)/lib/nlc_slice_$${views}_early.lib || exit 1; \
 	done
-	CHECK_DIR=$(REWRITE) MODEL_DIR=$(REWRITE)/lib THREADS=$(THREADS) sh scripts/model_check.sh
+	CHECK_DIR=$(REWRITE) MODEL_DIR=$(REWRITE)/lib LEVEL_ROOT=$(HANDOFF_ROOT) THREADS=$(THREADS) \
+	  CHECK_JOBS=$(CHECK_JOBS) sh scripts/model_check.sh

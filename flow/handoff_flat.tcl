@@ -26,6 +26,8 @@ foreach file $libs {
 # Netlists and parasitics
 # ================================================================
 
+# The three levels come from LEVEL_ROOT.
+set level_root $::env(LEVEL_ROOT)
 set partitions {
   u_window  nlc_window
   u_lane0   nlc_lane
@@ -34,14 +36,14 @@ set partitions {
   u_lane3   nlc_lane
 }
 
-read_verilog build/nlc_lane/final/nlc_lane.v
-read_verilog build/nlc_window/final/nlc_window.v
-read_verilog build/nlc_slice/final/nlc_slice.v
+read_verilog $level_root/nlc_lane/final/nlc_lane.v
+read_verilog $level_root/nlc_window/final/nlc_window.v
+read_verilog $level_root/nlc_slice/final/nlc_slice.v
 link_design nlc_slice
 
 # The top's SPEF comes first, as in the flat timing check, so that a
 # partition's part of a net across its pin is added to the top's.
-read_spef build/nlc_slice/final/nlc_slice.spef
+read_spef $level_root/nlc_slice/final/nlc_slice.spef
 dict for {instance level} $partitions {
-  read_spef -path $instance build/$level/final/$level.spef
+  read_spef -path $instance $level_root/$level/final/$level.spef
 }

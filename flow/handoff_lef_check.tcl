@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------
 
 # HANDOFF_LEF names the abstract, HANDOFF_LEFS the views that the
-# DEF's cells need. Prints PASS or FAIL lines and exits 1 on a FAIL.
+# DEF's cells need, LEVEL_ROOT the folder of the routed levels.
+# Prints PASS or FAIL lines and exits 1 on a FAIL.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -12,7 +13,8 @@ foreach file $::env(HANDOFF_LEFS) {
   read_lef $file
 }
 read_lef $::env(HANDOFF_LEF)
-read_def build/nlc_slice/final/nlc_slice.def
+set def_file $::env(LEVEL_ROOT)/nlc_slice/final/nlc_slice.def
+read_def $def_file
 
 set failures {}
 set block  [ord::get_db_block]
@@ -159,4 +161,4 @@ foreach failure $failures {
 if {[llength $failures]} {
   exit 1
 }
-puts "PASS abstract matches build/nlc_slice/final/nlc_slice.def"
+puts "PASS abstract matches $def_file"

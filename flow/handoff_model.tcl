@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------
 
 # One corner (CORNER) and mode (SIGNOFF_MODE) a session, in sta.
-# HANDOFF_SDC names the constraints, HANDOFF_OUT the folder.
+# LEVEL_ROOT names the folder of the routed levels, HANDOFF_SDC the
+# constraints and HANDOFF_OUT the folder.
 
 set corner  $::env(CORNER)
 set mode    $::env(SIGNOFF_MODE)

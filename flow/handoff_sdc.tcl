@@ -5,7 +5,8 @@
 
 # One mode (SIGNOFF_MODE) a session at SS, in sta. The port budgets
 # count from the mean clock arrival, which the constraints resolve
-# to a reference pin inside the slice. HANDOFF_OUT names the file.
+# to a reference pin inside the slice. LEVEL_ROOT names the folder
+# of the routed levels, HANDOFF_OUT the file.
 
 source flow/handoff_flat.tcl
 

@@ -5,10 +5,12 @@
 # ----------------------------------------------------------------
 
 # sh scripts/flat_timing.sh [CORNER:MODE ...]; all four by default.
-# THREADS (3) and FLAT_DIR (build/flat) may be set.
+# THREADS (3), FLAT_DIR (build/flat) and LEVEL_ROOT (build), the
+# folder that holds the three levels, may be set.
 
 set -u
 out=${FLAT_DIR:-build/flat}
+root=${LEVEL_ROOT:-build}
 threads=${THREADS:-3}
 sessions=${*:-SS:func SS:shift FF:func FF:shift}
 summary=$out/summary.txt
@@ -23,10 +25,10 @@ unset CORNERS
 inputs=""
 for level in nlc_slice nlc_window nlc_lane; do
   for kind in v spef; do
-    inputs="$inputs build/$level/final/$level.$kind"
+    inputs="$inputs $root/$level/final/$level.$kind"
   done
 done
-inputs="$inputs build/nlc_slice/reports/6_final_summary.txt"
+inputs="$inputs $root/nlc_slice/reports/6_final_summary.txt"
 for file in $inputs; do
   if [ ! -s "$file" ]; then
     echo "FAIL missing $file"
@@ -52,7 +54,7 @@ for session in $sessions; do
   rm -f "$results"
   echo "==== $corner $mode"
   start=$(date +%s)
-  CORNER=$corner SIGNOFF_MODE=$mode FLAT_DIR=$out \
+  CORNER=$corner SIGNOFF_MODE=$mode FLAT_DIR=$out LEVEL_ROOT=$root \
     sta -no_init -no_splash -threads "$threads" -exit scripts/flat_timing.tcl > "$log" 2>&1
   status=$?
   seconds=$(( $(date +%s) - start ))

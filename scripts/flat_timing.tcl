@@ -4,11 +4,13 @@
 # ----------------------------------------------------------------
 
 # One corner (CORNER: SS or FF) and one mode (SIGNOFF_MODE: func or
-# shift) a session. Reports go to FLAT_DIR.
+# shift) a session. The levels are read from LEVEL_ROOT, and reports
+# go to FLAT_DIR.
 
-set corner   $::env(CORNER)
-set flat_dir $::env(FLAT_DIR)
-set run_dir  $flat_dir/${corner}_$::env(SIGNOFF_MODE)
+set corner     $::env(CORNER)
+set flat_dir   $::env(FLAT_DIR)
+set level_root $::env(LEVEL_ROOT)
+set run_dir    $flat_dir/${corner}_$::env(SIGNOFF_MODE)
 file mkdir $run_dir
 
 set failures {}
@@ -53,9 +55,9 @@ set partitions {
   u_lane3   nlc_lane
 }
 
-read_verilog build/nlc_lane/final/nlc_lane.v
-read_verilog build/nlc_window/final/nlc_window.v
-read_verilog build/nlc_slice/final/nlc_slice.v
+read_verilog $level_root/nlc_lane/final/nlc_lane.v
+read_verilog $level_root/nlc_window/final/nlc_window.v
+read_verilog $level_root/nlc_slice/final/nlc_slice.v
 link_design nlc_slice
 
 # ================================================================
@@ -66,9 +68,9 @@ link_design nlc_slice
 # SPEF, read at SS and FF alike. The top's comes first: a partition's
 # part of a net that crosses its pin is then added to the top's part,
 # where read the other way round it is lost.
-read_spef build/nlc_slice/final/nlc_slice.spef
+read_spef $level_root/nlc_slice/final/nlc_slice.spef
 dict for {instance level} $partitions {
-  read_spef -path $instance build/$level/final/$level.spef
+  read_spef -path $instance $level_root/$level/final/$level.spef
 }
 
 # ================================================================
@@ -275,7 +277,7 @@ set top_hold   none
 set setup_diff none
 set hold_diff  none
 if {$::env(SIGNOFF_MODE) eq "func" && $corner in {SS FF}} {
-  set summary_channel [open build/nlc_slice/reports/6_final_summary.txt]
+  set summary_channel [open $level_root/nlc_slice/reports/6_final_summary.txt]
   foreach line [split [read $summary_channel] "\n"] {
     if {[lindex $line 0] ne $corner} continue
     switch [lindex $line 1] {

@@ -126,11 +126,11 @@ def group_of(port):
     raise Unreadable(f"port {port} in no group")
 
 
-def compare(corner, flat_path, model_path, libs, load):
+def compare(view, flat_path, model_path, libs, load):
     clock_slew, flat = read_figures(flat_path)
     _, model = read_figures(model_path)
     if set(flat) != set(model):
-        raise Unreadable(f"{corner}: the two sides list different ports")
+        raise Unreadable(f"{view}: the two sides list different ports")
     errors = {}
     for path in libs:
         for key, error in interpolation_errors(path, load).items():
@@ -147,7 +147,7 @@ def compare(corner, flat_path, model_path, libs, load):
         else:
             labels = ("clk-out max", "clk-out min")
             if (port, edge) not in errors:
-                raise Unreadable(f"{corner}: no clock-to-output table for {port} {edge}")
+                raise Unreadable(f"{view}: no clock-to-output table for {port} {edge}")
             tolerance = FLOOR_PS + SLEW_SENSITIVITY * clock_slew + errors[(port, edge)]
             pick = (max, min)
         for label, worst, flat_value, model_value in zip(labels, pick, (flat_late, flat_early),
@@ -176,17 +176,17 @@ def compare(corner, flat_path, model_path, libs, load):
                 continue
             if row["one_side"]:
                 misses += 1
-                print(f"{corner} {name:6s} {label:12s} FAIL timed on one side only: "
+                print(f"{view} {name:6s} {label:12s} FAIL timed on one side only: "
                       f"{', '.join(row['one_side'][:3])} ({len(row['one_side'])} edges)")
                 continue
             if row["ports"] == 0:
-                print(f"{corner} {name:6s} {label:12s} none   untimed on both sides "
+                print(f"{view} {name:6s} {label:12s} none   untimed on both sides "
                       f"({row['untimed']} edges)")
                 continue
             port, edge, difference, tolerance = row["at"]
             verdict = "PASS" if row["ratio"] <= 1.0 else "FAIL"
             misses += verdict == "FAIL"
-            print(f"{corner} {name:6s} {label:12s} {verdict}   flat {row['flat']:8.1f}  "
+            print(f"{view} {name:6s} {label:12s} {verdict}   flat {row['flat']:8.1f}  "
                   f"model {row['model']:8.1f}  largest difference {difference:+6.1f} ps "
                   f"of {tolerance:4.1f} at {port} {edge} ({row['ports']} edges)")
     return misses
@@ -194,8 +194,8 @@ def compare(corner, flat_path, model_path, libs, load):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--corner", action="append", nargs=4, required=True,
-                        metavar=("CORNER", "FLAT", "MODEL", "LIBS"),
+    parser.add_argument("--view", action="append", nargs=5, required=True,
+                        metavar=("MODE", "CORNER", "FLAT", "MODEL", "LIBS"),
                         help="figures of both sides and the model's late and early views, comma-separated")
     parser.add_argument("--sdc", default="constraints/nlc_slice.sdc")
     args = parser.parse_args()
@@ -203,8 +203,8 @@ def main():
     misses = 0
     try:
         load = read_load(args.sdc)
-        for corner, flat_path, model_path, libs in args.corner:
-            misses += compare(corner, flat_path, model_path, libs.split(","), load)
+        for mode, corner, flat_path, model_path, libs in args.view:
+            misses += compare(f"{mode:5s} {corner}", flat_path, model_path, libs.split(","), load)
     except (OSError, Unreadable) as problem:
         print(f"FAIL cannot read: {problem}")
         print("MODEL CHECK FAIL")

@@ -4,13 +4,18 @@
 # Slice Liberty model against flat timing
 # ----------------------------------------------------------------
 
-# sh scripts/model_check.sh; THREADS (4), CHECK_DIR (build/model_check)
-# and MODEL_DIR (build/handoff/lib) may be set.
+# sh scripts/model_check.sh [MODE:CORNER ...]; every view that the
+# hand-off writes by default. THREADS (4), CHECK_DIR (build/model_check),
+# MODEL_DIR (build/handoff/lib), LEVEL_ROOT (build) and CHECK_JOBS (1),
+# the views timed at once, may be set.
 
 set -u
 out=${CHECK_DIR:-build/model_check}
 models=${MODEL_DIR:-build/handoff/lib}
+root=${LEVEL_ROOT:-build}
 threads=${THREADS:-4}
+jobs=${CHECK_JOBS:-1}
+views=${*:-func:SS func:TT func:FF shift:SS shift:TT shift:FF}
 mkdir -p "$out"
 unset CORNERS
 
@@ -22,32 +27,86 @@ fail() {
 }
 
 # ================================================================
+# Views
+# ================================================================
+
+# A Liberty file in the model folder that no view names fails the
+# check, so that a view added to the hand-off is never passed unseen.
+checked=""
+for view in $views; do
+  name=${view%%:*}_$(echo "${view#*:}" | tr 'A-Z' 'a-z')
+  for side in late early; do
+    file=$models/nlc_slice_${name}_$side.lib
+    [ -s "$file" ] || fail "missing $file"
+    checked="$checked $file"
+  done
+done
+
+unchecked=""
+for file in "$models"/*.lib; do
+  [ -e "$file" ] || continue
+  case "$checked " in
+    *" $file "*) ;;
+    *) unchecked="$unchecked $(basename "$file")" ;;
+  esac
+done
+[ -z "$unchecked" ] || fail "views in $models left unchecked:$unchecked"
+
+# ================================================================
 # Sessions
 # ================================================================
 
-arguments=""
-for corner in SS FF; do
-  suffix=$(echo "$corner" | tr 'A-Z' 'a-z')
-  late=$models/nlc_slice_func_${suffix}_late.lib
-  early=$models/nlc_slice_func_${suffix}_early.lib
-  for file in "$late" "$early"; do
-    [ -s "$file" ] || fail "missing $file"
-  done
-
+# check_view MODE CORNER NAME: the flat and the model session
+check_view() {
   for side in flat model; do
-    log=$out/${side}_$suffix.log
-    figures=$out/${side}_$suffix/figures.txt
+    log=$out/${side}_$3.log
+    figures=$out/${side}_$3/figures.txt
     rm -f "$figures"
-    CHECK_SIDE=$side CORNER=$corner CHECK_OUT=$figures MODEL_LATE=$late MODEL_EARLY=$early \
+    CHECK_SIDE=$side CORNER=$2 SIGNOFF_MODE=$1 LEVEL_ROOT=$root CHECK_OUT=$figures \
+      MODEL_LATE=$models/nlc_slice_$3_late.lib MODEL_EARLY=$models/nlc_slice_$3_early.lib \
       sta -no_init -no_splash -threads "$threads" -exit scripts/model_check.tcl > "$log" 2>&1 \
-      || { tail -5 "$log"; fail "$side timing at $corner, see $log"; }
+      || { tail -5 "$log"; echo "FAIL $side timing of $1 at $2, see $log"; return 1; }
     if grep -qE '^Warning [0-9]+: .*\.spef line' "$log"; then
-      fail "$side timing at $corner: SPEF not read whole, see $log"
+      echo "FAIL $side timing of $1 at $2: SPEF not read whole, see $log"
+      return 1
     fi
-    [ -s "$figures" ] || fail "$side timing at $corner wrote no figures"
+    if [ ! -s "$figures" ]; then
+      echo "FAIL $side timing of $1 at $2 wrote no figures"
+      return 1
+    fi
   done
-  arguments="$arguments --corner $corner $out/flat_$suffix/figures.txt $out/model_$suffix/figures.txt $late,$early"
+  echo "$1 $2 timed on both sides"
+}
+
+# finish: waits for the views running and prints their lines
+finish() {
+  for entry in $running; do
+    wait "${entry#*:}" || failed=$((failed + 1))
+    cat "$out/sessions_${entry%%:*}.txt"
+  done
+  running=""
+}
+
+failed=0
+running=""
+started=0
+arguments=""
+for view in $views; do
+  mode=${view%%:*}
+  corner=${view#*:}
+  name=${mode}_$(echo "$corner" | tr 'A-Z' 'a-z')
+  check_view "$mode" "$corner" "$name" > "$out/sessions_$name.txt" 2>&1 &
+  running="$running $name:$!"
+  started=$((started + 1))
+  [ $((started % jobs)) -ne 0 ] || finish
+  arguments="$arguments --view $mode $corner $out/flat_$name/figures.txt $out/model_$name/figures.txt"
+  arguments="$arguments $models/nlc_slice_${name}_late.lib,$models/nlc_slice_${name}_early.lib"
 done
+finish
+if [ "$failed" -ne 0 ]; then
+  echo "MODEL CHECK FAIL (views not timed: $failed)"
+  exit 1
+fi
 
 # ================================================================
 # Comparison

@@ -3,14 +3,17 @@
 # Slice port timing, flat or by the Liberty model
 # ----------------------------------------------------------------
 
-# One side (CHECK_SIDE: flat or model) and corner (CORNER) a session,
-# functional mode. The model side reads MODEL_LATE and MODEL_EARLY.
-# Figures go to CHECK_OUT.
+# One side (CHECK_SIDE: flat or model), corner (CORNER) and mode
+# (SIGNOFF_MODE) a session. The levels are read from LEVEL_ROOT, and
+# the model side reads MODEL_LATE and MODEL_EARLY. Figures go to
+# CHECK_OUT.
 
-set side    $::env(CHECK_SIDE)
-set corner  $::env(CORNER)
-set out     $::env(CHECK_OUT)
-set run_dir [file dirname $out]
+set side       $::env(CHECK_SIDE)
+set corner     $::env(CORNER)
+set mode       $::env(SIGNOFF_MODE)
+set level_root $::env(LEVEL_ROOT)
+set out        $::env(CHECK_OUT)
+set run_dir    [file dirname $out]
 file mkdir $run_dir
 
 # ================================================================
@@ -37,22 +40,22 @@ foreach file $libs {
 # ================================================================
 
 if {$side eq "flat"} {
-  read_verilog build/nlc_lane/final/nlc_lane.v
-  read_verilog build/nlc_window/final/nlc_window.v
-  read_verilog build/nlc_slice/final/nlc_slice.v
+  read_verilog $level_root/nlc_lane/final/nlc_lane.v
+  read_verilog $level_root/nlc_window/final/nlc_window.v
+  read_verilog $level_root/nlc_slice/final/nlc_slice.v
   link_design nlc_slice
 
-  read_spef build/nlc_slice/final/nlc_slice.spef
+  read_spef $level_root/nlc_slice/final/nlc_slice.spef
   foreach {instance level} {u_window nlc_window u_lane0 nlc_lane u_lane1 nlc_lane
                             u_lane2 nlc_lane u_lane3 nlc_lane} {
-    read_spef -path $instance build/$level/final/$level.spef
+    read_spef -path $instance $level_root/$level/final/$level.spef
   }
 } elseif {$side eq "model"} {
   read_liberty -max $::env(MODEL_LATE)
   read_liberty -min $::env(MODEL_EARLY)
 
   # One instance of the model, with the slice's ports
-  set channel [open build/nlc_slice/final/nlc_slice.v]
+  set channel [open $level_root/nlc_slice/final/nlc_slice.v]
   set ports {}
   set declarations {}
   while {[gets $channel line] >= 0} {
@@ -65,7 +68,7 @@ if {$side eq "flat"} {
   }
   close $channel
   if {[llength $ports] == 0} {
-    error "model_check: no ports in build/nlc_slice/final/nlc_slice.v"
+    error "model_check: no ports in $level_root/nlc_slice/final/nlc_slice.v"
   }
   set wrapper [open $run_dir/wrapper.v w]
   puts $wrapper "module nlc_slice_model ([join $ports {, }]);"
@@ -99,7 +102,6 @@ set channel [open $run_dir/nlc_slice.sdc w]
 puts -nonewline $channel $text
 close $channel
 
-set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $run_dir/nlc_slice.sdc
 
@@ -157,4 +159,4 @@ foreach port [get_ports *] {
   }
 }
 close $figures
-puts "model_check: [llength [get_ports *]] ports written to $out"
+puts "model_check: $side $mode $corner, [llength [get_ports *]] ports written to $out"
