@@ -265,7 +265,7 @@ signoff: layout eco1 eco1-sources $(ECO1_WINDOW)/synth/nlc_window.v
 # The project's own checks of the routed levels, each run even where
 # another fails
 OWN_CHECKS := xcheck cell-share flat-timing scan-shift hold-buffers ir-sum class-search bus-check \
-              model-check eco1-equivalence release-defs \
+              model-check eco1-equivalence release-defs eco1-slice-kept \
               $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 .PHONY: own-checks ir-sum
@@ -311,6 +311,20 @@ scan-shift-%: eco1
 release-defs:
 	sha256sum -c runs/release-1.0-defs.sha256
 
+# The ECO'd slice keeps the released slice's final DEF, which holds its
+# netlist, placement, clock tree, routing, pins and outline.
+.PHONY: eco1-slice-kept
+eco1-slice-kept: eco1-slice
+	sed -n 's|  build/nlc_slice/final/|  $(ECO1_SLICE)/final/|p' runs/release-1.0-defs.sha256 | sha256sum -c
+
 include tools/eco.mk
 include flow/eco1.mk
+
+# The hand-off is built from the levels that are handed over: the ECO'd
+# window and slice, and the released lanes.
+HANDOFF_ROOT ?= $(ECO1)
+
+$(ECO1)/nlc_lane/final/nlc_lane.v $(ECO1)/nlc_lane/final/nlc_lane.spef \
+$(ECO1)/nlc_lane/final/nlc_lane.def: | $(ECO1)/nlc_lane
+
 include flow/handoff.mk

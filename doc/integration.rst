@@ -581,3 +581,32 @@ The following are not in the model, or not checked:
   only the flat netlist has. The port budgets themselves are the
   constraint file's, and the partition constraints source the sign-off
   command's helper for the mean clock arrival.
+
+12 Changes in release 1.1
+=========================
+
+Release 1.1 changes the LMS warm-up inside the window partition, as an
+ECO on the routed window of release 1.0. The LMS engine now trains on no
+readback until 32 edges after the window samples the 2,048th valid group
+since reset, once every lane has written every store entry of the first
+2,048 groups, so no entry left from power-up or from before a reset is
+ever trained on (specification, sections 3.7 and 4.5; interfaces,
+section 4). A decoder that keeps its contract sees no difference: its
+first decisions come back after their LLRs have left, which is later
+than the new warm-up ends. A decision word that arrives early now costs
+only its training sample.
+
+For the chip, the changes are these.
+
+* The window partition gains five scan flops and 19 gates. Its chains
+  are stitched through the new flops, so the window chain that holds the
+  warm-up count is five flops longer. The scan ports, their order and the
+  chain count are unchanged.
+* The slice's ports, pins, outline, abstract, own netlist, placement,
+  clock tree and routing are those of release 1.0. Only the window's
+  netlist, layout, parasitics and views differ, so the slice's GDS,
+  netlists, SPEF of the window and timing models must be taken again.
+* The ECO adds no path to or from a slice port. Its five flops load one
+  leaf of the window's clock tree, so the timing views are written again
+  from the routed ECO'd levels and checked against flat timing as in
+  section 11.4.

@@ -256,6 +256,28 @@ from   = ["rst_n"]
 stages = 3
 reason = "asynchronous reset pin, sampled by three flops in the east strip"
 
+# Size of the change at this level: none. The slice's own netlist and
+# layout are those of release 1.0.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
+
 [[fault]]
 name    = "xcheck_flag_reset"
 patch   = "tests/faults/xcheck_flag_reset.patch"
@@ -311,15 +333,17 @@ needs   = ["build/nlc_lane/final/nlc_lane.def", "build/nlc_lane/final/nlc_lane.v
 [[fault]]
 name    = "model_check_early_from_late"
 patch   = "tests/faults/model_check_early_from_late.patch"
-command = "make model-check-rewrite THREADS=4"
+command = "make model-check-rewrite THREADS=4 CHECK_JOBS=3"
 says    = "MODEL CHECK FAIL"
 needs   = ["build/nlc_lane/final/nlc_lane.v", "build/nlc_lane/final/nlc_lane.spef",
-           "build/nlc_window/final/nlc_window.v", "build/nlc_window/final/nlc_window.spef",
-           "build/nlc_slice/final/nlc_slice.v", "build/nlc_slice/final/nlc_slice.spef",
-           "build/handoff/work/func_ss/nlc_slice_func_ss_nominal.lib",
-           "build/handoff/work/func_ss/nlc_slice_func_ss_figures.txt",
-           "build/handoff/work/func_ff/nlc_slice_func_ff_nominal.lib",
-           "build/handoff/work/func_ff/nlc_slice_func_ff_figures.txt"]
+           "build/eco1/nlc_window/final/nlc_window.v", "build/eco1/nlc_window/final/nlc_window.spef",
+           "build/eco1/nlc_slice/final/nlc_slice.v", "build/eco1/nlc_slice/final/nlc_slice.spef",
+           "build/handoff/work/func_ss/nlc_slice_func_ss_nominal.lib", "build/handoff/work/func_ss/nlc_slice_func_ss_figures.txt",
+           "build/handoff/work/func_tt/nlc_slice_func_tt_nominal.lib", "build/handoff/work/func_tt/nlc_slice_func_tt_figures.txt",
+           "build/handoff/work/func_ff/nlc_slice_func_ff_nominal.lib", "build/handoff/work/func_ff/nlc_slice_func_ff_figures.txt",
+           "build/handoff/work/shift_ss/nlc_slice_shift_ss_nominal.lib", "build/handoff/work/shift_ss/nlc_slice_shift_ss_figures.txt",
+           "build/handoff/work/shift_tt/nlc_slice_shift_tt_nominal.lib", "build/handoff/work/shift_tt/nlc_slice_shift_tt_figures.txt",
+           "build/handoff/work/shift_ff/nlc_slice_shift_ff_nominal.lib", "build/handoff/work/shift_ff/nlc_slice_shift_ff_figures.txt"]
 
 [[fault]]
 name  = "eco1_warmup_restored"
