@@ -249,8 +249,10 @@ check-floorplan-%: $(BUILD)/%/3_place.odb
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
-signoff: layout eco1 eco1-sources $(ECO1_WINDOW)/synth/nlc_window.v
+signoff:
 	@mkdir -p $(BUILD)
+	$(MAKE) layout
+	$(MAKE) eco1 eco1-sources $(ECO1_WINDOW)/synth/nlc_window.v
 	$(MAKE) -j 2 handoff THREADS=3 > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
 	  signoff run signoff/nlc_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS); lane=$$?; \
 	  signoff run signoff/nlc_window.toml -j $(THREADS) $(SIGNOFF_FLAGS); window=$$?; \

@@ -479,8 +479,8 @@ as in the constraints.
 11.4.1 Method
 ~~~~~~~~~~~~~
 
-``make model-check`` times the slice's ports at SS and FF in functional
-mode twice: flat, as the model was made, and through the model, as one
+``make model-check`` times the slice's ports in each view that is handed
+over, func and shift at SS, TT and FF, twice: flat, as the model was made, and through the model, as one
 instance of the nlc_slice cell in a wrapper with the slice's ports. Both
 sides read the slice's own constraints, including the driving cell on
 every input and the 4 fF load on every output, less the bound on
@@ -571,8 +571,13 @@ The following are not in the model, or not checked:
   and power.
 - The clock tree path arcs come from the timer's writer unchanged and are
   not checked.
-- The model check covers functional mode at SS and FF. The TT views and
-  the shift views are written in the same way and are not checked.
+- The tolerance's 0.3 ps for each ps of slew is the steepest step of
+  BUFx4's rise table. Its fall table has steps of up to 0.317 ps/ps at SS
+  and 0.307 at TT, so a difference near the bound on a falling edge may
+  be judged up to 5% too leniently.
+- The model check covers every view that is handed over, func and shift
+  at SS, TT and FF. Shift mode differs from func in the check only in its
+  setup figures and in ``scan_en``, which it times.
 - The model is made from the same flat timing that the check compares
   it with, so the check finds faults of the writer, of the files and of
   their assembly, stale views and the boundary's effects, not faults of
@@ -591,10 +596,11 @@ readback until 32 edges after the window samples the 2,048th valid group
 since reset, once every lane has written every store entry of the first
 2,048 groups, so no entry left from power-up or from before a reset is
 ever trained on (specification, sections 3.7 and 4.5; interfaces,
-section 4). A decoder that keeps its contract sees no difference: its
-first decisions come back after their LLRs have left, which is later
-than the new warm-up ends. A decision word that arrives early now costs
-only its training sample.
+section 4). A decoder that keeps its contract loses at most the eight
+readbacks that reach the engine in those 32 edges, since decision words
+are launched four edges apart, once after each reset; 1.0 trained on
+them. A decision word that arrives early now costs only its training
+sample.
 
 For the chip, the changes are these.
 
