@@ -287,7 +287,7 @@ class-search:
 # Partition, pin and top drop against the summed budget
 ir-sum:
 	python3 scripts/ir_sum.py --lane $(BUILD)/signoff/nlc_lane --window $(BUILD)/signoff/nlc_window_eco1 \
-	  --slice $(BUILD)/signoff/nlc_slice_eco1
+	  --slice $(BUILD)/signoff/nlc_slice_eco1 --config signoff/nlc_slice_eco1.toml
 
 # Hold buffers of each routed level, and of the slice by channel
 .PHONY: hold-buffers

@@ -59,7 +59,9 @@ def read_drop(level, folder):
     if error:
         return None, error
 
-    if report.get("name") != level:
+    # A configuration of the level may carry a suffix, as an ECO's does.
+    name = str(report.get("name"))
+    if name != level and not name.startswith(level + "_"):
         return None, f"{path}: run of {report.get('name')!r}, not of {level}"
     check = report.get("checks", {}).get("ir")
     if not isinstance(check, dict):
