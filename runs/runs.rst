@@ -40,6 +40,13 @@ placed cells with taps and the tree excluded; area is standard-cell area.
    release-1  nlc_window  release      +49.1    0.0      +8.3    n/a         0      14,782    2,216.2
    release-1  nlc_slice   release      +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
    release-1  nlc_slice   flat timing  +28.2    0.0      +8.5    n/a         n/a    n/a       n/a
+   eco1       nlc_window  ECO timing   +166.1   0.0      +10.4   n/a         0      14,806    2,220.0
+   rel-1.1    nlc_lane    sign-off     +38.3    0.0      +7.7    n/a         0      32,583    4,423.5
+   rel-1.1    nlc_window  sign-off     +49.1    0.0      +8.3    n/a         0      14,782    2,216.2
+   rel-1.1    w. ECO 1    sign-off     +49.1    0.0      +7.8    n/a         0      14,806    2,220.0
+   rel-1.1    nlc_slice   sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
+   rel-1.1    s. ECO 1    sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
+   rel-1.1    s. ECO 1    flat timing  +28.2    0.0      +8.7    n/a         n/a    n/a       n/a
    =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
@@ -56,6 +63,14 @@ check. release-1 is one clean run of make signoff on commit ebfa6d5,
 with every own check, followed by the release runs (``--release``) of
 every level on the same build; it is release 1.0. bench-2 and
 class-search-1 are recorded in their own files.
+
+eco1 is the warm-up ECO on the window's routed database of release 1.0;
+its row gives the ECO timing stage's worst figures on the changed paths
+(setup at SS, hold at FF), and its record is eco1.rst. rel-1.1 (record
+release-1.1.rst) is one run of make signoff on commit ad57eb8 from an
+empty build folder, which built release 1.0 and ECO 1 and ran the whole
+sign-off of all five configurations with ``--record``; w. ECO 1 and s.
+ECO 1 are nlc_window_eco1 and nlc_slice_eco1.
 
 runs/signoff.csv is written by ``signoff run LEVEL --record`` and holds
 the figures of run signoff-3; run release-1 wrote it again unchanged, and

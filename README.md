@@ -17,19 +17,35 @@ them, the east strip on the right and the south channel below.
 
 ## Status
 
-This commit is release 1.0. Its RTL, constraints, flow, checks and
-sign-off configurations are those of commit ebfa6d5; it adds the record
-of run release-1 and corrects two IR figures in the documents. Run
-release-1 ran `make signoff` on commit ebfa6d5 in a fresh clone with an
-empty build folder, which laid out every level to GDS, built the
-hand-off views, ran the whole sign-off of each level with `--record` and
-then every own check, and then ran
-`signoff run signoff/LEVEL.toml --release` at the lane, the window
-partition and the slice on that build. Every one of these runs ends in
-SIGNOFF PASS, every own check passes, and signoff/pending is empty, so
-nothing is open at sign-off. Every figure in the table comes from run
-release-1, whose record is in runs/; the final DEF of every level equals
-that of run signoff-3 byte for byte.
+This commit is release 1.0 with ECO 1 applied to the window partition.
+ECO 1 ends the LMS warm-up 32 edges after the 2,048th valid group, so that
+the engine never trains on a store entry not written since reset
+(specification, sections 3.7 and 4.5). It is a scripted change on the
+window's routed database of release 1.0: five scan flops and 19 gates,
+placed in free sites beside their fan-in with no released cell moved,
+and 30 nets routed again. The lanes and the slice's own layout are those
+of release 1.0; the slice takes the ECO'd window's views and GDS. The
+RTL, model and bench changes are one patch, eco/eco1.patch, which make
+applies to a copy of the sources in build/eco1/src, since rtl/ and tb/
+stay as released. The record of the change is runs/eco1.rst.
+
+Release 1.1 is not signed off. Run release-1.1 (its record is in runs/)
+ran `make signoff` on commit ad57eb8 in a fresh clone with an empty build
+folder: it rebuilt release 1.0, whose final DEFs equal their recorded
+hashes, applied the ECO, and ran the whole sign-off of nlc_lane,
+nlc_window, nlc_window_eco1, nlc_slice and nlc_slice_eco1 with
+`--record`. Four end in SIGNOFF PASS, and so do their release runs. At
+nlc_slice_eco1 every check passes but two that signoff cannot judge
+there: its frozen check stops because the slice's final DEF equals its
+start byte for byte, which the ECO requires, and the size goals take
+their figures from that check. Both stand in signoff/pending as 'tool:'
+rows, and `make eco1-slice-kept` stands in, comparing the slice's DEF
+with the hash of release 1.0. The release run of nlc_slice_eco1 passes
+30 checks and fails those two, since a release allows no open row.
+make signoff stopped there, so its own
+checks were run on the same build afterwards; all pass, the IR sum after
+a fix to read the ECO runs (commit ddc7a5b). Every figure in the table
+comes from run release-1.1 unless another run is named.
 
 Figures marked (e) are
 estimates: timing rests on the SRAM's typical-only Liberty with the 10%
@@ -41,50 +57,52 @@ pins.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, release bars | lane PASS (30 checks), window PASS (28), slice PASS (31), all with `--release` | release-1 |
-| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | release-1 |
-| Hold at SS and FF (e) | slack >= 0 | lane +7.7 ps, window +8.3 ps, top +9.8 ps; flat +8.5 ps | release-1 |
-| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | release-1 |
-| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | release-1 |
-| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.957%; along the partition pins 0.279%; sum 1.542% | release-1 |
-| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | release-1 |
-| Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | release-1 |
-| Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole RTL | release-1 (slice) |
-| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window 30 of 30 and 20 of 20, slice 29 of 30 and 19 of 20 | release-1 |
-| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 925; every chain of every level shifts | release-1 |
-| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | release-1 |
-| Starting utilization | lane 54%, window 58% | 52.6%, 58.0% | release-1 |
-| Channels between partitions | at most 12 um | 12.000 um | release-1 |
-| Outline | lane 8,761, window 3,386, slice 50,355 um2 | 8,760.96, 3,385.77, 50,354.29 um2 | release-1 |
-| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | release-1 |
-| Timing model against flat timing (e) | within the stated tolerance | every port group at SS and FF | release-1 |
-| Cells at all levels, as sign-off counts them | about 126,000 | 125,793 | release-1 |
-| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,583 / 14,782 / 17,010 | release-1 |
-| Hold buffers | none set | lane 2,347, window 1,601, top 4,189 (2,114 in c0) | release-1 |
-| Power at TT on the bench workload | none set | lane 35.3 mW, window 6.84 mW, slice 162.0 mW (partitions included) | release-1 |
+| Sign-off | SIGNOFF PASS at every level, release bars | lane PASS (30 checks), window ECO PASS (29), slice ECO 28 checks pass, frozen and size goals open on 'tool:' rows; release 1.0 configurations PASS | release-1.1 |
+| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | release-1.1 |
+| Hold at SS and FF (e) | slack >= 0 | lane +7.7 ps, window +7.8 ps, top +9.8 ps; flat +8.7 ps | release-1.1 |
+| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | release-1.1 |
+| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | release-1.1 |
+| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.957%; along the partition pins 0.279%; sum 1.542% | release-1.1 |
+| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | release-1.1 |
+| Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | release-1.1 |
+| Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole patched RTL | release-1.1 (slice ECO) |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window ECO 30 of 30 and 20 of 20, slice ECO 29 of 30 and 17 of 20 | release-1.1 |
+| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 925; the ECO's chain 400; every chain of every level shifts | release-1.1 |
+| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | release-1.1 |
+| Starting utilization | lane 54%, window 58% | 52.6%, 58.0% | release-1.1 |
+| Channels between partitions | at most 12 um | 12.000 um | release-1.1 |
+| Outline | lane 8,761, window 3,386, slice 50,355 um2 | 8,760.96, 3,385.77, 50,354.29 um2 | release-1.1 |
+| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | release-1.1 |
+| Timing model against flat timing (e) | within the stated tolerance | every port group in all 12 views, func and shift at SS, TT and FF | release-1.1 |
+| ECO size at the window | goals set from the change | 24 cells added, 0 removed, 0 resized, 0 moved, 30 nets rerouted | release-1.1 |
+| Cells at all levels, as sign-off counts them | about 126,000 | 125,831 | release-1.1 |
+| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,583 / 14,806 / 17,010 | release-1.1 |
+| Hold buffers | none set | lane 2,347, window 1,601, top 4,189 (2,114 in c0) | release-1.1 |
+| Power at TT on the bench workload | none set | lane 35.3 mW, window 6.85 mW, slice 162.0 mW (partitions included) | release-1.1 |
 
 ## Closed and open
 
-Closed: release 1.0 (run release-1), with SIGNOFF PASS at both
-partitions and the top in the recorded and the release runs, flat timing
-across both levels with insertion and skew, the 25-cycle latency and the
-throughput in the bench, the outline at RTL freeze, the bus plan against
-the routed design, the hand-off views and their timing model check, and
-every own check of the routed levels.
+Closed: release 1.0 (run release-1), and in run release-1.1 the ECO of
+the window's warm-up, with SIGNOFF PASS at the lane, the window and the
+ECO'd window in the recorded and the release runs, every check of the
+ECO'd slice that signoff can judge there, flat timing across both
+levels with insertion and skew, the timing model in every handed-over
+view, and every own check of the levels that are handed over.
 
-Open: the items under Known weaknesses. No sign-off check fails, but two
-planned figures are missed (the lane starts at 52.6% utilization
-against the 54% of the requirements, and the clock's mean insertion is
-532 ps against the 500 ps plan), the design weakness of the
-specification, section 3.7, stands, and the rest are thin margins,
-estimates, assumptions and checks narrower than they could be.
+Open: release 1.1 is not signed off, since the ECO'd slice's frozen
+check and its size goals stand on 'tool:' rows. The items under Known
+weaknesses stay: two planned figures are missed (the lane starts at
+52.6% utilization against the 54% of the requirements, and the clock's
+mean insertion is 532 ps against the 500 ps plan), and the rest are thin
+margins, estimates, assumptions and checks narrower than they could be.
 
 ## Hand-off views
 
 `make handoff` builds the views that chip integration takes, from the
-routed databases of the same build, into `build/handoff/`. Nothing of it
-is committed. The integration notes, section 11, describe each
-view and how the chip uses it.
+routed levels of the same build after the ECO (the ECO'd window and
+slice and the released lanes), into `build/handoff/`. Nothing of it is
+committed. The integration notes, section 11, describe each view and how
+the chip uses it, and section 12 what release 1.1 changes for the chip.
 
 | View | File in build/handoff |
 |---|---|
@@ -106,7 +124,9 @@ name in doc/.
 The RTL is frozen from commit 1d97fe4 on. The outline of each level is in
 the specification, section 8.1, and the sign-off limits bound each
 level's die area at it. An RTL or outline change needs a reason from a
-report, a review finding or a failing test.
+report, a review finding or a failing test. rtl/ and tb/ hold release 1.0 and are locked;
+a change after it is an ECO, with its RTL, model and bench changes in a
+patch under eco/ that make applies to a copy in build/eco1/src.
 
 ## Repository
 
@@ -136,46 +156,56 @@ counts as signed off.
     make layout THREADS=8        # every level to GDS, with the partitions' views
     make place-nlc_lane          # one level, one stage
     make early-nlc_slice         # early sign-off of a placed level
-    make signoff THREADS=8       # layout, the whole sign-off of each level and the own checks
-    make handoff THREADS=8       # the hand-off views of the routed slice
+    make eco1 THREADS=8          # ECO 1 on the routed window, its views and the slice's GDS
+    make eco1-equivalence        # proof of the ECO'd window against the patched RTL
+    make signoff THREADS=8       # layout, ECO, the whole sign-off of each configuration and the own checks
+    make handoff THREADS=8       # the hand-off views of the ECO'd slice
     make own-checks              # the project's own checks of the routed levels
     make ci                      # the landing checks
 
 `build/` holds every result and is rebuilt from the committed files. A
-stage reruns only when the content of its inputs changes.
-A release runs `make signoff` in a fresh clone with an empty build
-folder, which records its figures first, and then, on that build, one
-level at a time:
+stage reruns only when the content of its inputs changes. The ECO's
+results stand in `build/eco1/`, laid out like `build/`, with the released
+lanes linked in. A release runs `make signoff` in a fresh clone with an
+empty build folder, which records its figures first, and then, on that
+build, one configuration at a time:
 
     signoff run signoff/nlc_lane.toml -j 8 --release
     signoff run signoff/nlc_window.toml -j 8 --release
+    signoff run signoff/nlc_window_eco1.toml -j 8 --release
     signoff run signoff/nlc_slice.toml -j 8 --release
+    signoff run signoff/nlc_slice_eco1.toml -j 8 --release
+    make handoff THREADS=8
 
 ## Testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the
-sign-off function checks for every level, the flow through global
+sign-off function checks for every level, lock, design and bench of the
+two ECO configurations on the patched sources, the flow through global
 placement, equivalence of the placed lane against its RTL, early
 sign-off of every placed level, the floorplan and scan target checks,
 and the four-state reset check, and ends with a line of passed and failed
 steps. The function checks include coverage at the slice and mutants at
-every level. A CI run takes about 12 minutes on 15 cores.
+every level. A CI run took 19.5 minutes on 15 cores, beside a sign-off run
+(run release-1.1).
 
 The routed levels are judged by `make signoff`, outside CI, which runs
-the whole sign-off of every level and then the project's own checks
-(`make own-checks`): flat timing across both levels with insertion and
-skew, the scan shift simulation, the SLVT share, the floorplan targets,
-the four-state reset check, the IR sum across the levels, the hold buffer
-count, the class-sum search, the bus plan against the routed buses and
-the slice's timing model against flat timing. Each of these was seen to
+the whole sign-off of the three levels of release 1.0 and of the two ECO
+configurations, and then the project's own checks (`make own-checks`) on
+the levels that are handed over, the ECO'd window and slice with the
+released lanes: flat timing across both levels with insertion and skew,
+the scan shift simulation, the SLVT share, the floorplan targets, the
+four-state reset check on the patched sources, the IR sum across the
+levels, the hold buffer count, the class-sum search, the bus plan against
+the routed buses, the slice's timing model against flat timing in every
+view that is handed over, the proof of the ECO'd window against the
+patched RTL, the released final DEFs against their recorded hashes, and
+the ECO'd slice's DEF against that of release 1.0. Each of these was seen to
 fail on a planted fault (tests/faults), and the sign-off's fault check
 plants each of them again in every whole run.
 
 ## Known weaknesses
 
-- A decision word sent before its group's LLRs have left the slice can
-  read an SRAM entry not yet written since reset, in the few edges after
-  the LMS warm-up ends (specification, section 3.7).
 - Mutant survivors. At the lane three mutants in all survive: a class-1
   rounding carry stuck at 1, a class-3 negative clamp moved to -240 and
   bit 12 of a class-3 energy row stuck at 0. Run class-search-1 proves
@@ -190,8 +220,22 @@ plants each of them again in every whole run.
   shifted sum on the copy that feeds only the negative clamp compare,
   which is never true for a 9-bit operand (class-search-1), so no test can
   kill it; the mutant check's own proof ended undecided.
-- Hold at FF is met by 7.7 ps (lane) and 8.3 ps (window) only, and by
-  8.5 ps flat across both levels.
+- Mutants of the ECO's configurations. At the window all 30 and 20 are
+  caught, and the check proved one mutant of the warm-up equivalent. At
+  the slice, whose draw over the patched sources differs from that of
+  release 1.0, three control mutants survive besides the class-1 one
+  above: the mark-pipe bit above; in the changed module, group_valid
+  inverted in the second term of ``warm_groups``; and a lane's store
+  accepting sample writes in reset. The ``warm_groups`` term is
+  redundant after the ECO: the tail counts only while ``warm_count[11]``
+  is set, and both clear together in reset, so a full tail implies
+  ``warm_groups``, and no change to that term can reach a port. The term
+  is kept so that the released acceptance logic stays as it was. A
+  sample written in reset is rewritten by one of the first 2,048 valid
+  groups before the new warm-up ends, and no readback before that is
+  trained on, so it cannot reach a port either. Both rest on reasoning,
+  not on a proof.
+- Hold at FF is met by 7.7 ps (lane) and 7.8 ps (ECO'd window) only.
 - The clock tree meets the limits of 595 ps and 100 ps, but not the plan
   of the specification, section 7.1: the mean insertion at SS is 532 ps
   against 500 ps, and the latest sink 556 ps against 550 ps.
@@ -214,10 +258,23 @@ plants each of them again in every whole run.
   run draws more.
 - The scan shift simulation runs at zero delay; hold on the chain links is
   left to timing in shift mode, and capture is not simulated.
-- The timing model check compares the functional views at SS and FF
-  with flat timing; the TT and shift views are written in the same way
-  and are not compared, and the model rests on the same flat timing that
-  the check compares it with (integration notes, section 11.5).
+- The timing model rests on the same flat timing that the check compares
+  it with, and the check's slope bound of 0.3 ps/ps is that of BUFx4's
+  rise table, while its fall table reaches 0.317 ps/ps at SS
+  (integration notes, section 11.5).
+- signoff's frozen check cannot judge the ECO'd slice, whose final DEF
+  equals its start byte for byte ("frozen.start is the final layout
+  itself"). It stands in signoff/pending as a tool row, and make
+  eco1-slice-kept compares the DEF with the hash of release 1.0 instead.
+- The ECO's timing stage checks the changed paths against the routing
+  stage's margins and stops on a miss; it has no repair step of its own,
+  since none was needed.
+- The new warm-up costs a decoder that keeps its contract up to eight
+  training samples after each reset, which release 1.0 trained on
+  (integration notes, section 12).
+- The bench sees training on an unwritten entry only through llr_data, so
+  an update that moves no coefficient bit that reaches the LLRs would go
+  unseen. Each faulty warm-up that was tried was caught.
 - The router does not hold a feedthrough bus to its pin layer, so the bus
   plan records the layer shares that were built (M4 and M6 at 68 to 87%),
   and the bus check's cell ranges in the channels are the built hold
