@@ -235,7 +235,8 @@ plants each of them again in every whole run.
   groups before the new warm-up ends, and no readback before that is
   trained on, so it cannot reach a port either. Both rest on reasoning,
   not on a proof.
-- Hold at FF is met by 7.7 ps (lane) and 7.8 ps (ECO'd window) only.
+- Hold at FF is met by 7.7 ps (lane) and 7.8 ps (ECO'd window) only, and by
+  8.7 ps flat across both levels.
 - The clock tree meets the limits of 595 ps and 100 ps, but not the plan
   of the specification, section 7.1: the mean insertion at SS is 532 ps
   against 500 ps, and the latest sink 556 ps against 550 ps.
