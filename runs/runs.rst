@@ -47,6 +47,12 @@ placed cells with taps and the tree excluded; area is standard-cell area.
    rel-1.1    nlc_slice   sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
    rel-1.1    s. ECO 1    sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
    rel-1.1    s. ECO 1    flat timing  +28.2    0.0      +8.7    n/a         n/a    n/a       n/a
+   rel-1.1b   nlc_lane    sign-off     +38.3    0.0      +7.7    n/a         0      32,583    4,423.5
+   rel-1.1b   nlc_window  sign-off     +49.1    0.0      +8.3    n/a         0      14,782    2,216.2
+   rel-1.1b   w. ECO 1    sign-off     +49.1    0.0      +7.8    n/a         0      14,806    2,220.0
+   rel-1.1b   nlc_slice   sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
+   rel-1.1b   s. ECO 1    sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
+   rel-1.1b   s. ECO 1    flat timing  +28.2    0.0      +8.7    n/a         n/a    n/a       n/a
    =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
@@ -70,9 +76,15 @@ its row gives the ECO timing stage's worst figures on the changed paths
 release-1.1.rst) is one run of make signoff on commit ad57eb8 from an
 empty build folder, which built release 1.0 and ECO 1 and ran the whole
 sign-off of all five configurations with ``--record``; w. ECO 1 and s.
-ECO 1 are nlc_window_eco1 and nlc_slice_eco1.
+ECO 1 are nlc_window_eco1 and nlc_slice_eco1. rel-1.1b (record
+release-1.1b.rst) is one clean run of make signoff on commit db62426 from
+an empty build folder, which ran through, the own checks included, with
+the same figures.
 
-runs/signoff.csv is written by ``signoff run LEVEL --record`` and holds
-the figures of run signoff-3; run release-1 wrote it again unchanged, and
-its release runs passed the sign-off command's record check against it. runs/excerpts/ holds the check lines of each
-whole sign-off run.
+runs/signoff.csv is written by ``signoff run LEVEL --record``. It holds
+the figures of run signoff-3 for the levels of release 1.0; run release-1
+wrote it again unchanged, and its release runs passed the sign-off
+command's record check against it. Run release-1.1 added the rows of the
+two ECO configurations, and run release-1.1b wrote the whole file again
+unchanged. runs/excerpts/ holds the check lines of each whole sign-off
+run.

@@ -29,23 +29,25 @@ RTL, model and bench changes are one patch, eco/eco1.patch, which make
 applies to a copy of the sources in build/eco1/src, since rtl/ and tb/
 stay as released. The record of the change is runs/eco1.rst.
 
-Release 1.1 is not signed off. Run release-1.1 (its record is in runs/)
-ran `make signoff` on commit ad57eb8 in a fresh clone with an empty build
-folder: it rebuilt release 1.0, whose final DEFs equal their recorded
-hashes, applied the ECO, and ran the whole sign-off of nlc_lane,
-nlc_window, nlc_window_eco1, nlc_slice and nlc_slice_eco1 with
-`--record`. Four end in SIGNOFF PASS, and so do their release runs. At
-nlc_slice_eco1 every check passes but two that signoff cannot judge
-there: its frozen check stops because the slice's final DEF equals its
-start byte for byte, which the ECO requires, and the size goals take
-their figures from that check. Both stand in signoff/pending as 'tool:'
-rows, and `make eco1-slice-kept` stands in, comparing the slice's DEF
-with the hash of release 1.0. The release run of nlc_slice_eco1 passes
-30 checks and fails those two, since a release allows no open row.
-make signoff stopped there, so its own
-checks were run on the same build afterwards; all pass, the IR sum after
-a fix to read the ECO runs (commit ddc7a5b). Every figure in the table
-comes from run release-1.1 unless another run is named.
+Release 1.1 is not signed off. Run release-1.1b (its record is in runs/)
+ran `make signoff` on commit db62426 in a fresh clone with an empty build
+folder, and ran through: it rebuilt release 1.0, whose final DEFs equal
+their recorded hashes, applied the ECO, ran the whole sign-off of
+nlc_lane, nlc_window, nlc_window_eco1, nlc_slice and nlc_slice_eco1 with
+`--record`, and then every own check, all of which pass. Four runs end in
+SIGNOFF PASS. nlc_slice_eco1 ends in SIGNOFF OPEN: every check passes but
+two that signoff cannot judge there. Its frozen check stops because the
+slice's final DEF equals its start byte for byte, which the ECO
+requires, and the size goals take their figures from that check. Both
+stand in signoff/pending as 'tool:' rows (tried again on the same
+sign-off command, 1.6d, before the run, with the same result), and
+`make eco1-slice-kept` stands in, comparing the slice's DEF with the hash
+of release 1.0. The release runs of all five configurations followed on
+the same build, and then `make handoff`: nlc_slice_eco1 fails there on
+those two rows alone, since a release allows no open row, and the other
+four pass. Every figure in the table comes from run release-1.1b unless
+another run is named; each equals that of the earlier run release-1.1 on
+commit ad57eb8.
 
 Figures marked (e) are
 estimates: timing rests on the SRAM's typical-only Liberty with the 10%
@@ -57,37 +59,38 @@ pins.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, release bars | lane PASS (30 checks), window ECO PASS (29), slice ECO 28 checks pass, frozen and size goals open on 'tool:' rows; release 1.0 configurations PASS | release-1.1 |
-| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | release-1.1 |
-| Hold at SS and FF (e) | slack >= 0 | lane +7.7 ps, window +7.8 ps, top +9.8 ps; flat +8.7 ps | release-1.1 |
-| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | release-1.1 |
-| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | release-1.1 |
-| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.957%; along the partition pins 0.279%; sum 1.542% | release-1.1 |
-| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | release-1.1 |
-| Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | release-1.1 |
-| Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole patched RTL | release-1.1 (slice ECO) |
-| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window ECO 30 of 30 and 20 of 20, slice ECO 29 of 30 and 17 of 20 | release-1.1 |
-| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 925; the ECO's chain 400; every chain of every level shifts | release-1.1 |
-| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | release-1.1 |
-| Starting utilization | lane 54%, window 58% | 52.6%, 58.0% | release-1.1 |
-| Channels between partitions | at most 12 um | 12.000 um | release-1.1 |
-| Outline | lane 8,761, window 3,386, slice 50,355 um2 | 8,760.96, 3,385.77, 50,354.29 um2 | release-1.1 |
-| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | release-1.1 |
-| Timing model against flat timing (e) | within the stated tolerance | every port group in all 12 views, func and shift at SS, TT and FF | release-1.1 |
-| ECO size at the window | goals set from the change | 24 cells added, 0 removed, 0 resized, 0 moved, 30 nets rerouted | release-1.1 |
-| Cells at all levels, as sign-off counts them | about 126,000 | 125,831 | release-1.1 |
-| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,583 / 14,806 / 17,010 | release-1.1 |
-| Hold buffers | none set | lane 2,347, window 1,601, top 4,189 (2,114 in c0) | release-1.1 |
-| Power at TT on the bench workload | none set | lane 35.3 mW, window 6.85 mW, slice 162.0 mW (partitions included) | release-1.1 |
+| Sign-off | SIGNOFF PASS at every level, release bars | release runs: lane PASS (30 checks), window ECO PASS (29), slice ECO FAIL with 30 checks passed and frozen and size goals failed on 'tool:' rows (OPEN in the recorded run); release 1.0 configurations window PASS (28), slice PASS (31) | release-1.1b |
+| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | release-1.1b |
+| Hold at SS and FF (e) | slack >= 0 | lane +7.7 ps, window +7.8 ps, top +9.8 ps; flat +8.7 ps | release-1.1b |
+| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | release-1.1b |
+| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | release-1.1b |
+| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.957%; along the partition pins 0.279%; sum 1.542% | release-1.1b |
+| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | release-1.1b |
+| Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | release-1.1b |
+| Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole patched RTL | release-1.1b (slice ECO) |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window ECO 30 of 30 and 20 of 20, slice ECO 29 of 30 and 17 of 20 | release-1.1b |
+| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 925; the ECO's chain 400; every chain of every level shifts | release-1.1b |
+| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | release-1.1b |
+| Starting utilization | lane 54%, window 58% | 52.6%, 58.0% | release-1.1b |
+| Channels between partitions | at most 12 um | 12.000 um | release-1.1b |
+| Outline | lane 8,761, window 3,386, slice 50,355 um2 | 8,760.96, 3,385.77, 50,354.29 um2 | release-1.1b |
+| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | release-1.1b |
+| Timing model against flat timing (e) | within the stated tolerance | every port group in all 12 views, func and shift at SS, TT and FF | release-1.1b |
+| ECO size at the window | goals set from the change | 24 cells added, 0 removed, 0 resized, 0 moved, 30 nets rerouted | release-1.1b |
+| Cells at all levels, as sign-off counts them | about 126,000 | 125,831 | release-1.1b |
+| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,583 / 14,806 / 17,010 | release-1.1b |
+| Hold buffers | none set | lane 2,347, window 1,601, top 4,189 (2,114 in c0) | release-1.1b |
+| Power at TT on the bench workload | none set | lane 35.3 mW, window 6.85 mW, slice 162.0 mW (partitions included) | release-1.1b |
 
 ## Closed and open
 
-Closed: release 1.0 (run release-1), and in run release-1.1 the ECO of
-the window's warm-up, with SIGNOFF PASS at the lane, the window and the
-ECO'd window in the recorded and the release runs, every check of the
-ECO'd slice that signoff can judge there, flat timing across both
-levels with insertion and skew, the timing model in every handed-over
-view, and every own check of the levels that are handed over.
+Closed: release 1.0 (run release-1), and in runs release-1.1 and
+release-1.1b the ECO of the window's warm-up, with SIGNOFF PASS at the
+lane, the window and the ECO'd window in the recorded and the release
+runs, every check of the ECO'd slice that signoff can judge there, flat
+timing across both levels with insertion and skew, the timing model in
+every handed-over view, and every own check of the levels that are
+handed over, in one clean run of make signoff (release-1.1b).
 
 Open: release 1.1 is not signed off, since the ECO'd slice's frozen
 check and its size goals stand on 'tool:' rows. The items under Known
