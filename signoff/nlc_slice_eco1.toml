@@ -12,9 +12,11 @@ def   = "build/eco1/nlc_slice/final/nlc_slice.def"
 gds   = "build/eco1/nlc_slice/final/nlc_slice.gds"
 
 # The slice takes the ECO'd window's views and layout. Its own layout
-# is that of release 1.0.
+# is that of release 1.0: the start is the slice's released routed
+# database, from which the 1.0 final stage writes the final DEF; the
+# ECO leaves that DEF unchanged and takes it as the slice's final layout.
 [frozen]
-start = "build/nlc_slice/final/nlc_slice.def"
+start = "build/nlc_slice/6_final.odb"
 keep  = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # Scan ports carry no traffic in functional mode; the specification
