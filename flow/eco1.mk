@@ -73,7 +73,17 @@ endef
 $(eval $(call eco1_stage,5_4_eco1_netlist,flow/eco1_netlist.tcl,$(ECO1_START)))
 $(eval $(call eco1_stage,5_5_eco1_place,flow/eco1_place.tcl,$(ECO1_WINDOW)/5_4_eco1_netlist.odb))
 $(eval $(call eco1_stage,5_6_eco1_route,flow/eco1_route.tcl,$(ECO1_WINDOW)/5_5_eco1_place.odb,SS FF))
-$(eval $(call eco1_stage,5_7_eco1_timing,flow/eco1_timing.tcl,$(ECO1_WINDOW)/5_6_eco1_route.odb,SS FF))
+
+# Timing of the changed paths, a session for each corner as the
+# sign-off's; the slow corner's session runs last and saves.
+$(ECO1_WINDOW)/5_7_eco1_timing.sha256: $(ECO1_WINDOW)/5_6_eco1_route.odb FORCE
+	$(call stamp,$(ECO1_WINDOW)/5_6_eco1_route.odb flow/eco1_timing.tcl $(ECO1_FLOW))
+
+$(ECO1_WINDOW)/5_7_eco1_timing.odb: $(ECO1_WINDOW)/5_7_eco1_timing.sha256
+	CORNER=FF ECO_START=$(ECO1_START) \
+	  $(call layout_in,nlc_window,$(ECO1_WINDOW),flow/eco1_timing.tcl,$(ECO1_WINDOW)/5_7_eco1_timing_ff.log)
+	CORNER=SS ECO_START=$(ECO1_START) \
+	  $(call layout_in,nlc_window,$(ECO1_WINDOW),flow/eco1_timing.tcl,$(ECO1_WINDOW)/5_7_eco1_timing.log)
 
 # The released final stage, run unchanged on the ECO'd routing
 $(eval $(call eco1_stage,6_final,flow/final.tcl,$(ECO1_WINDOW)/5_7_eco1_timing.odb,SS FF,final))

@@ -162,5 +162,31 @@ for {set bit 1} {$bit < 5} {incr bit} {
 }
 $successor connect $tail_open(4)
 
+# ================================================================
+# Hold on the tail's clock leaf
+# ================================================================
+
+# The tail flops load the count's clock leaf, which then reaches its
+# registers about 2 ps later. Three scan inputs on that leaf are
+# launched from elsewhere, two of them from scan_in ports whose budget
+# stands at the mean clock arrival, and the timing stage found them
+# below the 10 ps hold margin at FF. Each gets one buffer.
+set delayed_pins {
+  {u_sampler.history\[5\]*}   SI
+  {u_lms.warm_count\[4\]*}    SI
+  {u_lms.warm_count\[11\]*}   SI
+}
+set index 0
+foreach {pattern pin} $delayed_pins {
+  set iterm [[find_instance $pattern] findITerm $pin]
+  set released_net [$iterm getNet]
+  set delayed [add_net eco1_hold_$index]
+  $iterm disconnect
+  $iterm connect $delayed
+  add_cell BUFx2_ASAP7_75t_L eco1_hold_${index}_buf [list A $released_net Y $delayed]
+  puts "eco1: [[$iterm getInst] getName]/$pin behind eco1_hold_${index}_buf"
+  incr index
+}
+
 puts "eco1: [llength $new_cells] cells added"
 save_stage 5_4_eco1_netlist

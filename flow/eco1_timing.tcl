@@ -11,7 +11,13 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The extraction is handed to the timer at once, so that the slack
+# below is that of the routed wires, as the sign-off's. The
+# constraints are read again after it: their port budgets stand on the
+# register whose clock arrival is nearest the mean, which depends on
+# the wires, and the sign-off picks it from its own extracted layout.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $sdc_file
 
 # Shift paths through the new scan links are judged too, so scan_en
 # is free, as in the repairs of the released stages.
@@ -37,42 +43,85 @@ foreach inst [$block getInsts] {
 set pins [get_pins -of_objects [get_nets $touched]]
 puts "eco1: [llength $touched] nets, [llength $pins] pins on changed paths"
 
+# A path whose data nets are all released still changes where its
+# launch or capture clock runs through a touched clock net: the new
+# sinks load the leaf and delay every register on it. Such paths are
+# found by their registers, since a clock pin is on no data path.
+set sinks {}
+foreach name $touched {
+  set net [$block findNet $name]
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [[[$iterm getInst] getMaster] isSequential]} {
+      lappend sinks [[$iterm getInst] getName]
+    }
+  }
+}
+set sinks [get_cells $sinks]
+puts "eco1: [llength $sinks] registers on touched clock nets"
+
+# The worst path of one check among the three groups
+proc worst_changed {check} {
+  set paths {}
+  foreach selection [list [list -through $::pins] [list -to $::sinks] [list -from $::sinks]] {
+    lappend paths {*}[find_timing_paths {*}$selection -path_delay $check -group_path_count 1]
+  }
+  if {[llength $paths] == 0} {
+    error "eco1: no $check path through the changed pins or registers at $::corner"
+  }
+  set worst [lindex $paths 0]
+  foreach path $paths {
+    if {[get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 # ================================================================
 # Slack
 # ================================================================
 
 # Setup at the slow corner and hold at both must keep the margins that
-# the released routing stage repaired to. Paths that miss are written
-# out and stop the stage: the fix is then made here on those paths
-# alone, never by a repair of the whole partition.
+# the released routing stage repaired to. Each corner is timed in a
+# session of its own, as the sign-off does, since the register that
+# the port budgets stand on is picked at each corner alone. Paths that
+# miss are written out and stop the stage: the fix is then made in the
+# ECO's netlist on those paths alone, never by a repair of the whole
+# partition.
+set checks [dict get [list SS [list max $setup_margin min $hold_margin] FF [list min $hold_margin]] $corner]
+set scene [string tolower $corner]
 set misses 0
-set out [open $reports/5_7_eco1_timing.txt w]
-foreach {scene check margin} [list ss max $setup_margin ss min $hold_margin ff min $hold_margin] {
-  set worst [find_timing_paths -through $pins -path_delay $check -corner $scene -group_path_count 1]
-  if {[llength $worst] == 0} {
-    error "eco1: no $check path through the changed pins at $scene"
-  }
-  set slack [expr {[get_property [lindex $worst 0] slack] * 1.0}]
-  set endpoint [get_full_name [get_property [lindex $worst 0] endpoint]]
+set out [open $reports/5_7_eco1_timing_$scene.txt w]
+foreach {check margin} $checks {
+  set worst [worst_changed $check]
+  set slack [expr {[get_property $worst slack] * 1.0}]
+  set endpoint [get_full_name [get_property $worst endpoint]]
   puts $out [format "%-3s %-5s worst_slack_ps %8.2f  margin_ps %5.1f  endpoint %s" \
-    [string toupper $scene] [expr {$check eq "max" ? "setup" : "hold"}] $slack $margin $endpoint]
+    $corner [expr {$check eq "max" ? "setup" : "hold"}] $slack $margin $endpoint]
   if {$slack < $margin} {
     incr misses
   }
-  report_checks -through $pins -path_delay $check -corner $scene -group_path_count 5 \
-    -fields {capacitance slew fanout} > $reports/5_7_eco1_[expr {$check eq "max" ? "setup" : "hold"}]_$scene.rpt
+  set report $reports/5_7_eco1_[expr {$check eq "max" ? "setup" : "hold"}]_$scene.rpt
+  file delete $report
+  foreach selection [list [list -through $pins] [list -to $sinks] [list -from $sinks]] {
+    report_checks {*}$selection -path_delay $check -group_path_count 5 \
+      -format full_clock_expanded -fields {capacitance slew fanout} >> $report
+  }
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_7_eco1_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_7_eco1_electrical_$scene.rpt
 close $out
-puts [exec cat $reports/5_7_eco1_timing.txt]
+puts [exec cat $reports/5_7_eco1_timing_$scene.txt]
 
 if {$misses} {
-  error "eco1: $misses changed-path checks below their margins, see $reports/5_7_eco1_timing.txt"
+  error "eco1: $misses changed-path checks below their margins, see $reports/5_7_eco1_timing_$scene.txt"
 }
 
-set_case_analysis 0 [get_ports scan_en]
-save_stage 5_7_eco1_timing
-
-# The final stage of the released flow reads the routed database
-# under its usual name.
-write_db $build_dir/5_route.odb
+# The database is saved by the session of the slow corner, which runs
+# last. The final stage of the released flow reads the routed
+# database under its usual name.
+if {$corner eq "SS"} {
+  set_case_analysis 0 [get_ports scan_en]
+  save_stage 5_7_eco1_timing
+  write_db $build_dir/5_route.odb
+}

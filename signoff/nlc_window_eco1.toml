@@ -77,12 +77,12 @@ name  = "fakeram7_128x64"
 model = ["build/eco1/src/rtl/sim/fakeram7_128x64.sv"]
 
 # Size of the change, from the ECO's netlist and placement scripts:
-# 19 gates and 5 scan flops, 7 fill cells added and 137 removed or 8
-# resized where the new cells stand, and 29 nets routed again, with
-# room for one neighbour that the router moves.
+# 19 gates, 5 scan flops and 3 hold buffers, 7 fill cells added and
+# 137 removed or 8 resized where the new cells stand, and 35 nets
+# routed again, with room for one neighbour that the router moves.
 [[goal]]
 figure = "cells_added"
-max    = 31
+max    = 34
 
 [[goal]]
 figure = "cells_removed"
@@ -98,4 +98,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 30
+max    = 36
