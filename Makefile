@@ -294,6 +294,24 @@ ir-sum:
 hold-buffers: eco1
 	python3 scripts/hold_buffers.py $(BUILD)/hold_buffers.txt --build $(CHECK_ROOT)
 
+# Causes of the hold buffers: each level's hold paths as its tree and
+# routing stage repairs found them, and the buffers by the endpoint
+# that they protect
+.PHONY: hold-causes
+hold-causes: layout
+	$(foreach level,$(LEVELS),$(foreach stage,cts route,CORNERS="SS FF" HOLD_STAGE=$(stage) \
+	  $(call layout_in,$(level),$(BUILD)/$(level),flow/hold_paths.tcl,$(BUILD)/$(level)/hold_paths_$(stage).log) && )) true
+	python3 scripts/hold_causes.py --build $(BUILD) > $(BUILD)/hold_causes.txt || { cat $(BUILD)/hold_causes.txt; exit 1; }
+	cat $(BUILD)/hold_causes.txt
+
+# Power of each handed-over level by group of cells, from the power
+# check of its recorded sign-off run
+.PHONY: power-split
+power-split:
+	python3 scripts/power_split.py --build $(BUILD) --runs $(BUILD)/signoff > $(BUILD)/power_split.txt \
+	  || { cat $(BUILD)/power_split.txt; exit 1; }
+	cat $(BUILD)/power_split.txt
+
 # Shift through every scan chain of a routed level. The slice reads
 # the partitions' netlists as well. Nothing is rebuilt.
 SCAN_NETLISTS_nlc_lane   = $(CHECK_ROOT)/nlc_lane/final/nlc_lane.v
