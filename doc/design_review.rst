@@ -199,8 +199,8 @@ fix, and the test or run that shows the fix.
        lane has written every entry of the first 2,048 groups; the exact
        need is 27 edges, so the margin is five (specification, sections 3.7
        and 4.5). Made as an ECO on the released window by five scan flops
-       that extend the group count and 19 gates; the lanes and the top are
-       unchanged.
+       that extend the group count, 19 gates and three hold buffers on
+       the flops' clock leaf; the lanes and the top are unchanged.
      - A directed testbench case sends decision words that read unwritten
        entries from each lane at every readback edge from the end of the
        old warm-up to 31 edges after it, over several resets, and checks

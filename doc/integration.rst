@@ -604,9 +604,10 @@ sample.
 
 For the chip, the changes are these.
 
-* The window partition gains five scan flops and 19 gates. Its chains
-  are stitched through the new flops, so the window chain that holds the
-  warm-up count is five flops longer. The scan ports, their order and the
+* The window partition gains five scan flops, 19 gates and three hold
+  buffers in front of scan inputs on the clock leaf that the new flops
+  load. Its chains are stitched through the new flops, so the window
+  chain that holds the warm-up count is five flops longer. The scan ports, their order and the
   chain count are unchanged.
 * The slice's ports, pins, outline, abstract, own netlist, placement,
   clock tree and routing are those of release 1.0. Only the window's

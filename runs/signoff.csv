@@ -64,15 +64,15 @@ nlc_window,wire_length_um,59980.1
 nlc_window_eco1,bench_gbaud,4.0626
 nlc_window_eco1,bench_latency_cycles,25
 nlc_window_eco1,bench_latency_spread_cycles,0
-nlc_window_eco1,cell_area_um2,2220.02
+nlc_window_eco1,cell_area_um2,2220.24
 nlc_window_eco1,core_area_um2,3311.21
 nlc_window_eco1,die_area_um2,3385.77
 nlc_window_eco1,excepted_endpoints,0
 nlc_window_eco1,exceptions,1
-nlc_window_eco1,hold_slack_ns,0.007834
+nlc_window_eco1,hold_slack_ns,0.008316
 nlc_window_eco1,period_ns,0.9846
-nlc_window_eco1,power_mw,6.84818
+nlc_window_eco1,power_mw,6.84811
 nlc_window_eco1,setup_slack_ns,0.049125
 nlc_window_eco1,synth_cells,11636
 nlc_window_eco1,timed_endpoints,17251
-nlc_window_eco1,wire_length_um,60229.4
+nlc_window_eco1,wire_length_um,60231.7
