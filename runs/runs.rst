@@ -53,6 +53,13 @@ placed cells with taps and the tree excluded; area is standard-cell area.
    rel-1.1b   nlc_slice   sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
    rel-1.1b   s. ECO 1    sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
    rel-1.1b   s. ECO 1    flat timing  +28.2    0.0      +8.7    n/a         n/a    n/a       n/a
+   eco1-hold  nlc_window  ECO timing   +116.6   0.0      +12.3   n/a         0      14,809    2,220.2
+   rel-1.1c   nlc_lane    sign-off     +38.3    0.0      +7.7    n/a         0      32,583    4,423.5
+   rel-1.1c   nlc_window  sign-off     +49.1    0.0      +8.3    n/a         0      14,782    2,216.2
+   rel-1.1c   w. ECO 1    sign-off     +49.1    0.0      +8.3    n/a         0      14,809    2,220.2
+   rel-1.1c   nlc_slice   sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
+   rel-1.1c   s. ECO 1    sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
+   rel-1.1c   s. ECO 1    flat timing  +28.2    0.0      +8.7    n/a         n/a    n/a       n/a
    =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
@@ -81,10 +88,18 @@ release-1.1b.rst) is one clean run of make signoff on commit db62426 from
 an empty build folder, which ran through, the own checks included, with
 the same figures.
 
+eco1-hold gives the figures of the corrected ECO timing stage with the
+three hold buffers (setup at SS, hold at FF; eco1.rst, section 5).
+rel-1.1c (record release-1.1c.rst) is one clean run of make signoff on
+commit 4fbb308, which holds that stage and those buffers, from an empty
+build folder, followed by the release runs of all five configurations
+on the same build.
+
 runs/signoff.csv is written by ``signoff run LEVEL --record``. It holds
 the figures of run signoff-3 for the levels of release 1.0; run release-1
 wrote it again unchanged, and its release runs passed the sign-off
 command's record check against it. Run release-1.1 added the rows of the
 two ECO configurations, and run release-1.1b wrote the whole file again
-unchanged. runs/excerpts/ holds the check lines of each whole sign-off
+unchanged. Run release-1.1c changed the four rows of nlc_window_eco1
+that the hold buffers move (cell area, hold slack, power, wire length). runs/excerpts/ holds the check lines of each whole sign-off
 run.

@@ -21,33 +21,37 @@ This commit is release 1.0 with ECO 1 applied to the window partition.
 ECO 1 ends the LMS warm-up 32 edges after the 2,048th valid group, so that
 the engine never trains on a store entry not written since reset
 (specification, sections 3.7 and 4.5). It is a scripted change on the
-window's routed database of release 1.0: five scan flops and 19 gates,
-placed in free sites beside their fan-in with no released cell moved,
-and 30 nets routed again. The lanes and the slice's own layout are those
-of release 1.0; the slice takes the ECO'd window's views and GDS. The
-RTL, model and bench changes are one patch, eco/eco1.patch, which make
-applies to a copy of the sources in build/eco1/src, since rtl/ and tb/
-stay as released. The record of the change is runs/eco1.rst.
+window's routed database of release 1.0: five scan flops, 19 gates and
+three hold buffers, placed in free sites beside their fan-in with no
+released cell moved, and 35 nets routed again. The hold buffers sit in
+front of three scan inputs on the clock leaf that the new flops load,
+which the ECO's timing stage found under its margin once it timed the
+routed wires as the sign-off does (runs/eco1.rst, section 5). The lanes
+and the slice's own layout are those of release 1.0; the slice takes the
+ECO'd window's views and GDS. The RTL, model and bench changes are one
+patch, eco/eco1.patch, which make applies to a copy of the sources in
+build/eco1/src, since rtl/ and tb/ stay as released. The record of the
+change is runs/eco1.rst.
 
-Release 1.1 is not signed off. Run release-1.1b (its record is in runs/)
-ran `make signoff` on commit db62426 in a fresh clone with an empty build
+Release 1.1 is not signed off. Run release-1.1c (its record is in runs/)
+ran `make signoff` on commit 4fbb308 in a fresh clone with an empty build
 folder, and ran through: it rebuilt release 1.0, whose final DEFs equal
 their recorded hashes, applied the ECO, ran the whole sign-off of
 nlc_lane, nlc_window, nlc_window_eco1, nlc_slice and nlc_slice_eco1 with
 `--record`, and then every own check, all of which pass. Four runs end in
 SIGNOFF PASS. nlc_slice_eco1 ends in SIGNOFF OPEN: every check passes but
-two that signoff cannot judge there. Its frozen check stops because the
-slice's final DEF equals its start byte for byte, which the ECO
-requires, and the size goals take their figures from that check. Both
-stand in signoff/pending as 'tool:' rows (tried again on the same
-sign-off command, 1.6d, before the run, with the same result), and
-`make eco1-slice-kept` stands in, comparing the slice's DEF with the hash
-of release 1.0. The release runs of all five configurations followed on
-the same build, and then `make handoff`: nlc_slice_eco1 fails there on
-those two rows alone, since a release allows no open row, and the other
-four pass. Every figure in the table comes from run release-1.1b unless
-another run is named; each equals that of the earlier run release-1.1 on
-commit ad57eb8.
+two that signoff cannot judge there. Its frozen check starts from the
+slice's released routed database, which the sign-off's OpenROAD cannot
+open (the router saves a newer database revision than it reads), and
+every DEF written from that database equals the final DEF byte for byte,
+which the check refuses as its own start. The size goals take their
+figures from that check. Both stand in signoff/pending as 'tool:' rows,
+and `make eco1-slice-kept` stands in, comparing the slice's DEF with the
+hash of release 1.0. The release runs of all five configurations
+followed on the same build, and then `make handoff`: nlc_slice_eco1
+fails there on those two rows alone, since a release allows no open
+row, and the other four pass. Every figure in the table comes from run
+release-1.1c unless another run is named.
 
 Figures marked (e) are
 estimates: timing rests on the SRAM's typical-only Liberty with the 10%
@@ -59,38 +63,43 @@ pins.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, release bars | release runs: lane PASS (30 checks), window ECO PASS (29), slice ECO FAIL with 30 checks passed and frozen and size goals failed on 'tool:' rows (OPEN in the recorded run); release 1.0 configurations window PASS (28), slice PASS (31) | release-1.1b |
-| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | release-1.1b |
-| Hold at SS and FF (e) | slack >= 0 | lane +7.7 ps, window +7.8 ps, top +9.8 ps; flat +8.7 ps | release-1.1b |
-| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | release-1.1b |
-| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | release-1.1b |
-| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.957%; along the partition pins 0.279%; sum 1.542% | release-1.1b |
-| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | release-1.1b |
-| Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | release-1.1b |
-| Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole patched RTL | release-1.1b (slice ECO) |
-| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window ECO 30 of 30 and 20 of 20, slice ECO 29 of 30 and 17 of 20 | release-1.1b |
-| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 925; the ECO's chain 400; every chain of every level shifts | release-1.1b |
-| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | release-1.1b |
-| Starting utilization | lane 54%, window 58% | 52.6%, 58.0% | release-1.1b |
-| Channels between partitions | at most 12 um | 12.000 um | release-1.1b |
-| Outline | lane 8,761, window 3,386, slice 50,355 um2 | 8,760.96, 3,385.77, 50,354.29 um2 | release-1.1b |
-| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | release-1.1b |
-| Timing model against flat timing (e) | within the stated tolerance | every port group in all 12 views, func and shift at SS, TT and FF | release-1.1b |
-| ECO size at the window | goals set from the change | 24 cells added, 0 removed, 0 resized, 0 moved, 30 nets rerouted | release-1.1b |
-| Cells at all levels, as sign-off counts them | about 126,000 | 125,831 | release-1.1b |
-| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,583 / 14,806 / 17,010 | release-1.1b |
-| Hold buffers | none set | lane 2,347, window 1,601, top 4,189 (2,114 in c0) | release-1.1b |
-| Power at TT on the bench workload | none set | lane 35.3 mW, window 6.85 mW, slice 162.0 mW (partitions included) | release-1.1b |
+| Sign-off | SIGNOFF PASS at every level, release bars | release runs: lane PASS (30 checks), window ECO PASS (29), slice ECO FAIL with 30 checks passed and frozen and size goals failed on 'tool:' rows (OPEN in the recorded run); release 1.0 configurations window PASS (28), slice PASS (31) | release-1.1c |
+| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +38.3 ps, window +49.1 ps, top +65.5 ps; flat across both levels +28.2 ps | release-1.1c |
+| Hold at SS and FF (e) | slack >= 0 | lane +7.7 ps, window +8.3 ps, top +9.8 ps; flat +8.7 ps | release-1.1c |
+| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 555.9 ps, 41.9 ps at SS | release-1.1c |
+| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | release-1.1c |
+| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.306%, window 0.196%, slice 0.957%; along the partition pins 0.279%; sum 1.542% | release-1.1c |
+| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | release-1.1c |
+| Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | release-1.1c |
+| Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole patched RTL | release-1.1c (slice ECO) |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 16 of 20, window ECO 30 of 30 and 20 of 20, slice ECO 29 of 30 and 17 of 20 | release-1.1c |
+| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 925; the ECO's chain 400; every chain of every level shifts | release-1.1c |
+| SLVT share | at most 35% of cells | lane 33.2%, window 2.1%, top 3.6% | release-1.1c |
+| Starting utilization | lane 54%, window 58% | 52.6%, 58.0% | release-1.1c |
+| Channels between partitions | at most 12 um | 12.000 um | release-1.1c |
+| Outline | lane 8,761, window 3,386, slice 50,355 um2 | 8,760.96, 3,385.77, 50,354.29 um2 | release-1.1c |
+| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | release-1.1c |
+| Timing model against flat timing (e) | within the stated tolerance | every port group in all 12 views, func and shift at SS, TT and FF | release-1.1c |
+| ECO size at the window | goals set from the change | 27 cells added, 0 removed, 0 resized, 0 moved, 36 nets rerouted | release-1.1c |
+| Cells at all levels, as sign-off counts them | about 126,000 | 125,831 | release-1.1c |
+| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,583 / 14,809 (ECO'd window) / 17,010 | release-1.1c |
+| Hold buffers | none set | lane 2,347, window 1,601 and 3 of the ECO, top 4,189 (2,114 in c0); their causes in run hold-power-1 | release-1.1c |
+| Power at TT on the bench workload | none set | lane 35.3 mW, window 6.85 mW, slice 162.0 mW (partitions included) | release-1.1c |
 
 ## Closed and open
 
-Closed: release 1.0 (run release-1), and in runs release-1.1 and
-release-1.1b the ECO of the window's warm-up, with SIGNOFF PASS at the
+Closed: release 1.0 (run release-1), and in runs release-1.1 to
+release-1.1c the ECO of the window's warm-up, with SIGNOFF PASS at the
 lane, the window and the ECO'd window in the recorded and the release
 runs, every check of the ECO'd slice that signoff can judge there, flat
 timing across both levels with insertion and skew, the timing model in
 every handed-over view, and every own check of the levels that are
-handed over, in one clean run of make signoff (release-1.1b).
+handed over, in one clean run of make signoff (release-1.1c). The ECO's
+timing stage now times the routed wires and every path launched or
+captured on a touched clock net, and the window's hold at FF is back to
+the +8.3 ps of release 1.0. The causes of the hold buffers and the split
+of power by level are recorded in run hold-power-1, with the fixes that
+they point to, none of which was made.
 
 Open: release 1.1 is not signed off, since the ECO'd slice's frozen
 check and its size goals stand on 'tool:' rows. The items under Known
@@ -238,8 +247,14 @@ plants each of them again in every whole run.
   groups before the new warm-up ends, and no readback before that is
   trained on, so it cannot reach a port either. Both rest on reasoning,
   not on a proof.
-- Hold at FF is met by 7.7 ps (lane) and 7.8 ps (ECO'd window) only, and by
-  8.7 ps flat across both levels.
+- Hold at FF is met by 7.7 ps (lane) and 8.3 ps (window) only, and by
+  8.7 ps flat across both levels. About 15,200 hold buffers (12% of the
+  slice's cells) hold it; run hold-power-1 traces them to the SRAM view's
+  50 ps hold time, port budgets with no minimum delay, scan links across
+  clock leaves, the 10 ps repair margin and the split of the clock
+  branches at c0. The top's routing stage put 3,736 buffers on 430
+  endpoints, 2,461 of them on paths that were above the margin before
+  the repair, for a cause not yet found.
 - The clock tree meets the limits of 595 ps and 100 ps, but not the plan
   of the specification, section 7.1: the mean insertion at SS is 532 ps
   against 500 ps, and the latest sink 556 ps against 550 ps.
@@ -266,13 +281,19 @@ plants each of them again in every whole run.
   it with, and the check's slope bound of 0.3 ps/ps is that of BUFx4's
   rise table, while its fall table reaches 0.317 ps/ps at SS
   (integration notes, section 11.5).
-- signoff's frozen check cannot judge the ECO'd slice, whose final DEF
-  equals its start byte for byte ("frozen.start is the final layout
-  itself"). It stands in signoff/pending as a tool row, and make
-  eco1-slice-kept compares the DEF with the hash of release 1.0 instead.
+- signoff's frozen check cannot judge the ECO'd slice: its OpenROAD cannot
+  open the slice's released routed database, and every DEF written from
+  it equals the final DEF, which the check refuses as its own start. It
+  stands in signoff/pending as a tool row, and make eco1-slice-kept
+  compares the DEF with the hash of release 1.0 instead.
 - The ECO's timing stage checks the changed paths against the routing
   stage's margins and stops on a miss; it has no repair step of its own,
-  since none was needed.
+  and the three hold buffers were put into the ECO's netlist by name from
+  its report. It still reads 0.7 ps more hold than the sign-off on the
+  worst changed path, from the two extraction engines.
+- The lane's power figure adds the 1.5 mW a SRAM that the limits state
+  to the SRAM power of the Liberty view (8.6 mW for three), so the SRAMs
+  may be counted twice (run hold-power-1, section 6).
 - The new warm-up costs a decoder that keeps its contract up to eight
   training samples after each reset, which release 1.0 trained on
   (integration notes, section 12).
