@@ -16,7 +16,7 @@ LEVELS     := $(PARTITIONS) nlc_slice
 
 help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | macros-LEVEL | pins-LEVEL | taps-LEVEL"
-	@echo "     pdn-LEVEL | place-LEVEL | cts-LEVEL | route-LEVEL | final-LEVEL"
+	@echo "     pdn-LEVEL | place-LEVEL | cts-LEVEL | route-LEVEL | closure-LEVEL | final-LEVEL"
 	@echo "     gds-LEVEL | abstract-LEVEL | picture-LEVEL | early-LEVEL | flow | layout"
 	@echo "LEVEL is one of $(LEVELS); THREADS=$(THREADS)"
 
@@ -114,7 +114,35 @@ $(eval $(call layout_stage,pdn,2_5_pdn,$(BUILD)/%/2_4_taps.odb))
 $(eval $(call layout_stage,place,3_place,$(BUILD)/%/2_5_pdn.odb))
 $(eval $(call layout_stage,cts,4_cts,$(BUILD)/%/3_place.odb))
 $(eval $(call layout_stage,route,5_route,$(BUILD)/%/4_cts.odb))
-$(eval $(call layout_stage,final,6_final,$(BUILD)/%/5_route.odb))
+
+# Closure on the routed database: timing as the sign-off sees it, each
+# corner in a session of its own, then targeted edits with no placed
+# cell moved and routing of the touched nets alone, then the same
+# timing again, which fails on any negative slack. With nothing to
+# mend, the routed database passes through. closure/ and the logs
+# hold what was found and done.
+CLOSURE_FLOW := flow/closure_timing.tcl flow/closure_edit.tcl
+
+# closure_timing LEVEL, PHASE, DATABASE, CORNER
+closure_timing = CORNER=$(4) CLOSURE_PHASE=$(2) CLOSURE_IN=$(3) \
+  $(call layout,$(1),flow/closure_timing.tcl,$(BUILD)/$(1)/closure_$(2)_$(4).log)
+
+$(BUILD)/%/5_1_closure.sha256: $(BUILD)/%/5_route.odb FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(CLOSURE_FLOW) $(FLOW_COMMON) flow/$*.tcl constraints/$*.sdc tools/tools.mk)
+
+$(BUILD)/%/5_1_closure.odb: $(BUILD)/%/5_1_closure.sha256
+	rm -rf $(BUILD)/$*/closure
+	$(call closure_timing,$*,check,5_route,FF)
+	$(call closure_timing,$*,check,5_route,SS)
+	$(call layout,$*,flow/closure_edit.tcl,$(BUILD)/$*/closure.log)
+	$(call closure_timing,$*,after,5_1_closure,FF)
+	$(call closure_timing,$*,after,5_1_closure,SS)
+	@cat $(BUILD)/$*/closure/edits_summary.txt $(BUILD)/$*/closure/after_ff.txt $(BUILD)/$*/closure/after_ss.txt
+
+closure-%: $(BUILD)/%/5_1_closure.odb
+	@true
+
+$(eval $(call layout_stage,final,6_final,$(BUILD)/%/5_1_closure.odb))
 
 # ================================================================
 # GDS
@@ -206,14 +234,12 @@ early-%: FORCE
 
 .PHONY: xcheck ci
 
-# The project's own checks read the levels that are handed over: the
-# lanes of release 1.0, and the window and slice after the ECO.
-CHECK_ROOT = $(ECO1)
+# The project's own checks read the routed levels that are handed over.
+CHECK_ROOT = $(BUILD)
 
-# Four-state check that no control output is unknown after reset, on
-# the patched sources
-xcheck: eco1-sources
-	sh tools/xcheck.sh $(BUILD)/xcheck designs/nlc_slice_eco1.json $(ECO1_SRC)/rtl/sim
+# Four-state check that no control output is unknown after reset
+xcheck:
+	sh tools/xcheck.sh $(BUILD)/xcheck
 
 # The landing checks, as continuous integration runs them
 ci:
@@ -221,7 +247,7 @@ ci:
 
 # SLVT share of each routed level
 .PHONY: cell-share
-cell-share: eco1
+cell-share: layout
 	status=0; for level in $(LEVELS); do \
 	  python3 scripts/cell_share.py $$level $(CHECK_ROOT)/$$level/final/$$level.v || status=1; \
 	done; exit $$status
@@ -229,45 +255,40 @@ cell-share: eco1
 # Routed slice timed flat across both levels, with clock insertion
 # and skew, at every corner and mode
 .PHONY: flat-timing
-flat-timing: eco1
+flat-timing: layout
 	LEVEL_ROOT=$(CHECK_ROOT) FLAT_DIR=$(BUILD)/flat THREADS=$(THREADS) sh scripts/flat_timing.sh \
 	  SS:func SS:shift TT:func FF:func FF:shift
 
-# Floorplan and scan targets of a placed level. The ECO places cells
-# in free sites of the released floorplan, which it keeps.
+# Floorplan and scan targets of a placed level
 check-floorplan-%: $(BUILD)/%/3_place.odb
 	LEVEL=$* BUILD_DIR=$(BUILD)/$* openroad -exit -no_init scripts/check_floorplan.tcl
 
-# Every level rebuilt to GDS and the ECO applied, the whole sign-off
-# of each level of release 1.0 and of the ECO'd window and slice,
-# partitions first, then the project's own checks. Runs outside CI. The hand-off
-# views are built beside the partitions' runs, since the slice's fault
-# check plants a fault in the model writer and reads their sessions. Each whole run
-# writes its figures to runs/signoff.csv. A release then runs each
-# level again with --release on the same build, since a release
-# compares its figures with that record.
+# Every level rebuilt to GDS, the whole sign-off of each level,
+# partitions first, then the project's own checks. Runs outside CI.
+# The hand-off views are built beside the partitions' runs, since the
+# slice's fault check plants a fault in the model writer and reads
+# their sessions. Each whole run writes its figures to
+# runs/signoff.csv. A release then runs each level again with
+# --release on the same build, since a release compares its figures
+# with that record.
 SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
 	@mkdir -p $(BUILD)
 	$(MAKE) layout
-	$(MAKE) eco1 eco1-sources $(ECO1_WINDOW)/synth/nlc_window.v
 	$(MAKE) -j 2 handoff THREADS=3 > $(BUILD)/handoff.log 2>&1 & handoff=$$!; \
 	  signoff run signoff/nlc_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS); lane=$$?; \
 	  signoff run signoff/nlc_window.toml -j $(THREADS) $(SIGNOFF_FLAGS); window=$$?; \
-	  signoff run signoff/nlc_window_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS); window_eco1=$$?; \
 	  wait $$handoff; views=$$?; tail -5 $(BUILD)/handoff.log; \
-	  [ $$lane -eq 0 ] && [ $$window -eq 0 ] && [ $$window_eco1 -eq 0 ] && [ $$views -eq 0 ]
-	signoff run signoff/nlc_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS); slice=$$?; \
-	  signoff run signoff/nlc_slice_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS); slice_eco1=$$?; \
-	  [ $$slice -eq 0 ] && [ $$slice_eco1 -eq 0 ]
+	  [ $$lane -eq 0 ] && [ $$window -eq 0 ] && [ $$views -eq 0 ]
+	signoff run signoff/nlc_slice.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) -k -j 3 own-checks THREADS=4
 
 # The project's own checks of the routed levels, each run even where
 # another fails
 OWN_CHECKS := xcheck cell-share flat-timing scan-shift hold-buffers ir-sum class-search bus-check \
-              model-check eco1-equivalence release-defs eco1-slice-kept \
+              model-check \
               $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 .PHONY: own-checks ir-sum
@@ -276,7 +297,7 @@ own-checks: $(OWN_CHECKS)
 # Routed buses against the bus plan's layers, repeaters, stations and
 # cycles
 .PHONY: bus-check
-bus-check: eco1
+bus-check: layout
 	python3 scripts/bus_check.py --build $(CHECK_ROOT) --plan doc/bus_plan.rst
 
 # Value ranges of the lane's class sums over every decision input
@@ -286,12 +307,12 @@ class-search:
 
 # Partition, pin and top drop against the summed budget
 ir-sum:
-	python3 scripts/ir_sum.py --lane $(BUILD)/signoff/nlc_lane --window $(BUILD)/signoff/nlc_window_eco1 \
-	  --slice $(BUILD)/signoff/nlc_slice_eco1 --config signoff/nlc_slice_eco1.toml
+	python3 scripts/ir_sum.py --lane $(BUILD)/signoff/nlc_lane --window $(BUILD)/signoff/nlc_window \
+	  --slice $(BUILD)/signoff/nlc_slice --config signoff/nlc_slice.toml
 
 # Hold buffers of each routed level, and of the slice by channel
 .PHONY: hold-buffers
-hold-buffers: eco1
+hold-buffers: layout
 	python3 scripts/hold_buffers.py $(BUILD)/hold_buffers.txt --build $(CHECK_ROOT)
 
 # Causes of the hold buffers: each level's hold paths as its tree and
@@ -322,29 +343,9 @@ SCAN_NETLISTS_nlc_slice  = $(CHECK_ROOT)/nlc_slice/final/nlc_slice.v \
 .PHONY: scan-shift
 scan-shift: $(foreach level,$(LEVELS),scan-shift-$(level))
 
-scan-shift-%: eco1
+scan-shift-%: layout
 	THREADS=$(THREADS) sh tools/scan_shift.sh $* $(CHECK_ROOT)/$*/scan_shift $(SCAN_NETLISTS_$*)
 
-# The released final DEFs, rebuilt, against their hashes of release
-# 1.0
-.PHONY: release-defs
-release-defs:
-	sha256sum -c runs/release-1.0-defs.sha256
-
-# The ECO'd slice keeps the released slice's final DEF, which holds its
-# netlist, placement, clock tree, routing, pins and outline.
-.PHONY: eco1-slice-kept
-eco1-slice-kept: eco1-slice
-	sed -n 's|  build/nlc_slice/final/|  $(ECO1_SLICE)/final/|p' runs/release-1.0-defs.sha256 | sha256sum -c
-
 include tools/eco.mk
-include flow/eco1.mk
-
-# The hand-off is built from the levels that are handed over: the ECO'd
-# window and slice, and the released lanes.
-HANDOFF_ROOT ?= $(ECO1)
-
-$(ECO1)/nlc_lane/final/nlc_lane.v $(ECO1)/nlc_lane/final/nlc_lane.spef \
-$(ECO1)/nlc_lane/final/nlc_lane.def: | $(ECO1)/nlc_lane
 
 include flow/handoff.mk

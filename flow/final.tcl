@@ -5,7 +5,7 @@
 
 source flow/stage.tcl
 set ::clock_tree_built 1
-open_stage 5_route
+open_stage 5_1_closure
 
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -14,6 +14,7 @@ package nlc_model_pkg;
   // ----------------------------------------------------------------
 
   localparam int     WARMUP_GROUPS   = 2048;
+  localparam int     WARMUP_TAIL     = 32;
   localparam int     HOLDOFF_EDGES   = 2112;
   localparam int     COMMIT_DELAY    = 6;
   localparam int     DIVIDE_EDGES    = 24;
@@ -135,6 +136,7 @@ package nlc_model_pkg;
     int           stat_skip_warmup;
     int           stat_skip_holdoff;
     int           stat_undefined;
+    int           stat_unwritten;
     int           stat_same_edge_reads;
     int           stat_same_addr_reads;
     int           stat_resets;
@@ -174,6 +176,7 @@ package nlc_model_pkg;
     protected int     divide_result;
     protected longint last_coef_write;
     protected int     warm_count;
+    protected longint warm_edge;
     protected int     group_count;
 
     // LMS updates in the engine
@@ -289,6 +292,7 @@ package nlc_model_pkg;
       stat_skip_warmup         = 0;
       stat_skip_holdoff        = 0;
       stat_undefined           = 0;
+      stat_unwritten           = 0;
       stat_same_edge_reads     = 0;
       stat_same_addr_reads     = 0;
       stat_resets              = 0;
@@ -417,6 +421,7 @@ package nlc_model_pkg;
       divide_done          = NEVER;
       last_coef_write      = NEVER;
       warm_count           = 0;
+      warm_edge            = NEVER;
       group_count          = 0;
       last_decision_launch = NEVER;
       for (int i = 0; i < upd_word.size(); i++) words[upd_word[i]].outcome = WORD_LOST_RESET;
@@ -592,10 +597,17 @@ package nlc_model_pkg;
           stat_nonstale++;
           epoch_nonstale++;
         end
+        if (!words[index].defined) stat_unwritten++;
+
+        // The warm-up ends WARMUP_TAIL edges after the last of the first
+        // WARMUP_GROUPS valid groups entered, once every lane has written
+        // its entries. An unwritten entry that still gets past the
+        // warm-up, hold-off and enable is never trained on here, and is
+        // counted as a breach of the rule.
         if (!lms_enable) begin
           words[index].outcome = WORD_SKIP_DISABLED;
           stat_skip_disabled++;
-        end else if (warm_count < WARMUP_GROUPS) begin
+        end else if (warm_count < WARMUP_GROUPS || n < warm_edge + WARMUP_TAIL) begin
           words[index].outcome = WORD_SKIP_WARMUP;
           stat_skip_warmup++;
         end else if (last_coef_write >= n - (HOLDOFF_EDGES - 1)) begin
@@ -604,7 +616,8 @@ package nlc_model_pkg;
         end else if (!words[index].defined) begin
           words[index].outcome = WORD_UNDEFINED;
           stat_undefined++;
-          $display("model: edge %0d readback of an entry not written since reset reached the LMS engine", n);
+          $display("model: edge %0d unwritten entry of lane %0d address %0d passed the warm-up", n,
+                   words[index].lane, words[index].word[18:12]);
         end else if (words[index].stale) begin
           words[index].outcome = WORD_SKIP_STALE;
           stat_stale++;
@@ -649,7 +662,10 @@ package nlc_model_pkg;
       slot_number[slot] = group_count;
       if (slot_valid[slot]) begin
         group_count = (group_count + 1) % (1 << 20);
-        if (warm_count < WARMUP_GROUPS) warm_count++;
+        if (warm_count < WARMUP_GROUPS) begin
+          warm_count++;
+          if (warm_count == WARMUP_GROUPS) warm_edge = n;
+        end
       end
     endfunction
 
@@ -967,6 +983,11 @@ package nlc_model_pkg;
 
     function int warm_groups();
       return warm_count;
+    endfunction
+
+    // Edge at which the last warm-up group entered, NEVER before it
+    function longint warm_groups_edge();
+      return warm_edge;
     endfunction
 
     function int engine_updates();

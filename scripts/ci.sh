@@ -31,15 +31,6 @@ step() {
 # Locked limits
 step lock signoff lock
 
-# The ECO's configurations test the patched copy of the sources, with
-# lock, design and bench alone.
-step eco1-sources make eco1-sources
-for level in nlc_window_eco1 nlc_slice_eco1; do
-  signoff run "signoff/$level.toml" --only lock,design,bench \
-    -j 2 --out "$out/function-$level" >"$out/function-$level.run" 2>&1 &
-  eval "pid_$level=\$!"
-done
-
 # Function: the slice bench runs once for every level, since both
 # partitions are tested where they stand. The three runs go side by
 # side, since each spends most of its time building the bench.
@@ -60,7 +51,7 @@ finish() {
   cat "$2"
   return $status
 }
-for level in nlc_slice nlc_lane nlc_window nlc_window_eco1 nlc_slice_eco1; do
+for level in nlc_slice nlc_lane nlc_window; do
   eval "step function-$level finish \$pid_$level $out/function-$level.run"
 done
 

@@ -22,10 +22,12 @@ LEVELS = ("nlc_lane", "nlc_window", "nlc_slice")
 PARTITIONS = ("nlc_lane", "nlc_window")
 
 # The repair names every buffer it inserts for hold holdN, and reports
-# each pass in the stage's log.
-HOLD_NAME = re.compile(r"^hold\d+$")
+# each pass in the stage's log. The closure stage names its own
+# closure_hold_N_M_buf and reports their number once.
+HOLD_NAME = re.compile(r"^(hold\d+|closure_hold_\d+_\d+_buf)$")
 INSERTED = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers\.")
-STAGES = ("floorplan", "place", "cts", "route", "final")
+CLOSURE_INSERTED = re.compile(r"^closure: \d+ hold endpoints, \d+ setup endpoints below the margins; (\d+) buffers before", re.M)
+STAGES = ("floorplan", "place", "cts", "route", "closure", "final")
 
 
 class Unreadable(Exception):
@@ -74,7 +76,7 @@ def netlist_instances(path):
     text = read_text(path)
     if not re.search(r"^\s*module\s+\S+", text, re.M):
         raise Unreadable(f"{path}: no module")
-    return {name: master for master, name in re.findall(r"^\s*(\S+)\s+(hold\d+)\s*\(", text, re.M)}
+    return {name: master for master, name in re.findall(r"^\s*(\S+)\s+(hold\d+|closure_hold_\d+_\d+_buf)\s*\(", text, re.M)}
 
 
 def logged(folder):
@@ -83,7 +85,13 @@ def logged(folder):
     for stage in STAGES:
         path = os.path.join(folder, f"{stage}.log")
         text = read_text(path)
-        counts[stage] = sum(int(value) for value in INSERTED.findall(text))
+        if stage == "closure":
+            found = CLOSURE_INSERTED.findall(text)
+            if len(found) != 1:
+                raise Unreadable(f"{path}: {len(found)} summary lines of the closure's edits, not one")
+            counts[stage] = int(found[0])
+        else:
+            counts[stage] = sum(int(value) for value in INSERTED.findall(text))
     return counts
 
 

@@ -7,7 +7,7 @@
 """Usage: power_split.py [--build DIR] [--runs DIR]
 
 Splits the power check's per-instance table of each handed-over level
-(the lane, the ECO'd window and the slice's top) into internal,
+(the lane, the window and the slice's top) into internal,
 switching and leakage power of the clock network, registers,
 combinational logic, hold buffers, SRAMs and other cells. Clock nets are
 traced from the clock port through buffers, inverters and clock gates of
@@ -26,8 +26,8 @@ import sys
 # Level, sign-off configuration, final netlist below the build folder
 LEVELS = (
     ("nlc_lane", "nlc_lane", "nlc_lane/final/nlc_lane.v"),
-    ("nlc_window", "nlc_window_eco1", "eco1/nlc_window/final/nlc_window.v"),
-    ("nlc_slice", "nlc_slice_eco1", "eco1/nlc_slice/final/nlc_slice.v"),
+    ("nlc_window", "nlc_window", "nlc_window/final/nlc_window.v"),
+    ("nlc_slice", "nlc_slice", "nlc_slice/final/nlc_slice.v"),
 )
 PARTITIONS = ("nlc_lane", "nlc_window")
 CLOCK_PORT = "clk"
@@ -407,7 +407,7 @@ def report_level(level, config, rows, figure, sums, sinks, unclassified, stray_g
 
 def main():
     parser = argparse.ArgumentParser(description="Power of each level by group of cells")
-    parser.add_argument("--build", default="build", help="build folder with LEVEL/final and eco1/")
+    parser.add_argument("--build", default="build", help="build folder with LEVEL/final")
     parser.add_argument("--runs", help="folder of the sign-off runs (default: BUILD/signoff)")
     args = parser.parse_args()
     runs = args.runs or os.path.join(args.build, "signoff")

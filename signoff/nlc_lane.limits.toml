@@ -29,7 +29,8 @@ modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
 
-# Outline at RTL freeze: 78.000 x 112.320 um, 8,760.96 um2
+# Outline at 54% starting utilization: 3,939.8 um2 of cells over the
+# core less 1,083.5 um2 of SRAM, 78.000 um wide; bound at 53.5%
 [[goal]]
 figure = "die_area_um2"
-max    = 8761
+max    = 8640

@@ -19,10 +19,25 @@ module fakeram7_128x64 (
   assign read_enable  = ce_in & ~we_in;
   assign write_enable = ce_in & we_in;
 
+  // Power-up content
+  // With +sram_random each bit is 1 with probability 1/8, so a word never
+  // written has a non-zero payload while its stale and no-train bits are
+  // mostly clear. Otherwise the content is unknown.
+  initial begin
+    for (int address = 0; address < 128; address++) begin
+      if ($test$plusargs("sram_random")) begin
+        mem[address] = {$urandom & $urandom & $urandom, $urandom & $urandom & $urandom};
+      end else begin
+        mem[address] = 'x;
+      end
+    end
+  end
+
   // Write port
   // An unknown write enable corrupts the addressed word, as the macro may
-  // or may not have written it.
-  always_ff @(posedge clk) begin
+  // or may not have written it. The power-up fill above also writes the
+  // array, so this is a plain always block.
+  always @(posedge clk) begin
     if (write_enable === 1'b1) begin
       mem[addr_in] <= wd_in;
     end else if (write_enable !== 1'b0) begin
