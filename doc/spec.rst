@@ -551,65 +551,121 @@ is given to the top tree builder as that pin's insertion delay.
 8 Floorplan
 ===========
 
-The outline is 404.16 um by 124.59 um, about 3.2:1 with the long side east
-to west. The partitions stand as full-height columns, 112.32 um high, on a
-south channel, west to east in data-flow order, with 12 um channels
-between them. North and south edges carry no pins.
+The outline is 404.592 um by 122.430 um, about 3.3:1 with the long side
+east to west. The partitions stand as full-height columns, 110.16 um
+high, on a south channel, west to east in data-flow order, with 12 um
+channels between them. North and south edges carry no pins.
 
 Starting utilization is the standard-cell area of the scan-swapped
 netlist at the floorplan stage over the area of the placement rows less
 the SRAM outlines. Taps, the clock tree and repair buffers are not yet
 counted. The floorplan check reads it from each partition's floorplan
-database.
+database and holds the lane within half a point of 54% and the window
+within half a point of 58%.
+
+8.1 Lane
+--------
 
 The lane's width is set by its SRAM row. Three SRAMs of 16.72 um, a
 shared 17.0 um access channel and a 10.8 um channel at the east SRAM
 give 77.96 um, which the 48 nm pitch of M4 and M5 rounds up to a die of
-78.000 um. The rows, a whole number of 0.216 um sites, span 77.976 um
-of it. The column height of 112.32 um (407
-rows) was chosen at the resize from the first outline (lanes 68 x 108 um,
-window 40 x 108 um, where the lane started at 64% and the window at
-46%), when the floorplan stage read 54.0% for the lane. The window's
-width of 30.144 um then follows from its 58% at the same height. On the
-netlist at RTL freeze the same outline reads 52.6% for the lane, and the
-outline was kept, so the lane starts 1.4 points below the 54% of the
-requirements, within the floorplan check's tolerance of 3 points. The
-lane cannot be narrower than its SRAM row, and a lower column would need
-a new outline after the freeze.
+78.000 um. The rows, a whole number of 0.054 um sites, span 77.976 um
+of it, so the lane's height alone sets its utilization.
 
-.. table:: Partition sizing at RTL freeze
+At the cell area of RTL freeze, 3,939.8 um2, 54% needs
+3,939.8 / 0.54 = 7,296 um2 of free rows, and with the SRAMs' 1,083.5 um2
+a core of 8,379.5 um2, 107.46 um high over 77.976 um. Two rules of the
+grid fix the rows that can be used:
 
-   ==========  ===============  ===============  ==================  ===========
-   Partition   Cell area (um2)  SRAM area (um2)  Rows (um)           Utilization
-   ==========  ===============  ===============  ==================  ===========
-   nlc_lane    3,939.8          1,083.5          77.976 x 109.890    52.6%
-   nlc_window  1,919.1          0                30.132 x 109.890    58.0%
-   ==========  ===============  ===============  ==================  ===========
+- The core starts one row (0.27 um) above the die's south edge, so its
+  north edge lies at 0.27 (n + 1) um for n rows.
+- The SRAM row stands flush with the core's north edge, and its M4 pins
+  fall on the M4 tracks only if that edge is a multiple of 48 nm from
+  the origin: 0.27 (n + 1) / 0.048 = 5.625 (n + 1) must be whole, so
+  n + 1 is a multiple of 8.
+
+The nearest row counts are 399 (core 107.73 um, 53.85%) and 391 (core
+105.57 um, 55.1%). The lane takes 399 rows: its core's north edge lies
+at 108.000 um, and 2.16 um above it the die's north edge at 110.160 um,
+as in the earlier outline, so that the outer rails lie inside the die.
+The partition is 408 rows high.
+The die is 78.000 x 110.160 um, 8,592.48 um2; the limits bound it at
+8,640 um2, 53.5% at the cell area of RTL freeze. The floorplan check
+reads 53.8% on the netlist of this release.
+
+The SRAMs' south edge lies at 86.40 um (108.000 less their 21.6 um).
+The M4 pin bands stay where they were, the highest ending at 83.0 um,
+3.4 um below the SRAM row (5.56 um before) and 2.32 um below the SRAMs'
+keep-out. The keep-outs are unchanged: 1.080 um on the south side of
+each SRAM, 1.026 or 1.046 um on its west and east sides. They count as
+free rows in the starting utilization, which takes off the SRAM
+outlines alone, so the rows outside them start at 54.7%.
+
+8.2 Window
+----------
+
+The window keeps the lane's height and takes the width that gives 58%
+at its cell area. At 1,919.1 um2 (RTL freeze) 58% needs 3,308.8 um2 of
+rows, 30.71 um over 107.73 um. The die's width is a multiple of 48 nm,
+and the rows end short of its east edge by the remainder of that width
+over the 0.054 um site. A width of 30.720 um leaves 48 nm there; the
+router then left 203 end-of-line and corner spacing violations on M4
+beside the east edge pins (x of 30.60 to 30.64 um), in the first layout
+of this outline. The earlier partitions leave 12 and 24 nm, and their
+routing was clean. The nearest widths that do so are 30.576 um (12 nm,
+rows 30.564 um, 58.3%) and 30.912 um (24 nm, 57.7%, but 3,405 um2 of
+die, over the window's limit of 3,386 um2). The window takes 30.576 um,
+3,368.25 um2 of die, and routes with no violation. The cause of the
+violations at 48 nm was not isolated further: widths that leave 0 or
+6 nm (30.672 and 30.624 um) were not tried. The floorplan check reads 58.4% on the netlist of this release,
+whose warm-up tail adds five scan flops and their logic.
+
+8.3 Slice
+---------
+
+The columns and channels give the slice's width: a 2.016 um west
+margin, the window's 30.576 um, four lanes of 78 um, the four channels
+c0 to c3 and the east strip of 12 um each, 404.592 um. The partitions
+stand at y = 11.712 um (61 x 192 nm, and 244 x 48 nm), as in the earlier
+outline, the multiple of 192 nm at or below 11.88 um that the slice's
+floorplan rounds to, and end at 121.872 um. The slice's core keeps the 0.438 um
+above them that it had, rounded to whole rows: its north edge lies at
+122.310 um and the die's at 122.430 um. The slice's die is 49,534 um2,
+under its limit of 50,355 um2.
+
+.. table:: Partition sizing
+
+   ==========  ===============  ===============  ==================  =============  ===========
+   Partition   Cell area (um2)  SRAM area (um2)  Rows (um)           At RTL freeze  This release
+   ==========  ===============  ===============  ==================  =============  ===========
+   nlc_lane    3,939.8          1,083.5          77.976 x 107.730    53.85%         53.8%
+   nlc_window  1,919.1          0                30.564 x 107.730    58.28%         58.4%
+   ==========  ===============  ===============  ==================  =============  ===========
 
 .. table:: Floorplan regions
 
    ==============================  =========  ==============  ==============
    Region                          x (um)     Size (um)       Contents
    ==============================  =========  ==============  ==============
-   west margin                     0          2.016 x 112.3   symbol pins
-   u_window                        2.016      30.144 x 112.3  partition
-   c0                              32.16      12 x 112.3      station
-   u_lane0                         44.16      78 x 112.3      partition
-   c1                              122.16     12 x 112.3      station
-   u_lane1                         134.16     78 x 112.3      partition
-   c2                              212.16     12 x 112.3      station
-   u_lane2                         224.16     78 x 112.3      partition
-   c3                              302.16     12 x 112.3      station
-   u_lane3                         314.16     78 x 112.3      partition
-   c4 east strip                   392.16     12 x 112.3      output, link
-   south channel                   0          404.16 x 11.7   clock, reset,
+   west margin                     0          2.016 x 110.2   symbol pins
+   u_window                        2.016      30.576 x 110.2  partition
+   c0                              32.592     12 x 110.2      station
+   u_lane0                         44.592     78 x 110.2      partition
+   c1                              122.592    12 x 110.2      station
+   u_lane1                         134.592    78 x 110.2      partition
+   c2                              212.592    12 x 110.2      station
+   u_lane2                         224.592    78 x 110.2      partition
+   c3                              302.592    12 x 110.2      station
+   u_lane3                         314.592    78 x 110.2      partition
+   c4 east strip                   392.592    12 x 110.2      output, link
+   south channel                   0          404.592 x 11.7  clock, reset,
                                                               link stations
    ==============================  =========  ==============  ==============
 
 Every partition origin and width is a multiple of the 48 nm pitch of M4
 and M5, and the partitions stand at y = 11.712 um, a multiple of 192 nm,
 so every partition pin falls on the slice's M4, M5 and M6 tracks. The
-partition height is a whole number of rows. The south channel is
+partition height is a whole number of rows (408). The south channel is
 therefore 11.7 um high.
 
 Each lane keeps its three SRAMs (16.72 x 21.6 um each) in one row flush
@@ -623,24 +679,61 @@ A lane's west and east pins of one feedthrough bit stand on the same
 track, so the riser across a channel is straight. Partitions route M1 to
 M6 and the top M1 to M7; M7 runs north to south.
 
-8.1 Outline at RTL freeze
--------------------------
+8.4 Pins on the partition edges
+-------------------------------
 
-The outlines that the starting utilization gives are fixed with the RTL.
+The east and west edges of both partitions are the short ones, 110.16 um.
+The window bus and its meta bits take M6 in a band from 1.0 to 109.0 um
+(111.0 um before), since the M6 supply pins occupy the tracks next to
+them; the M4 groups keep their bands (llr 1.0 to 26.0, par 26.6 to 41.6,
+soft 42.2 to 58.4, rb 59.0 to 83.0 um). M6 has tracks every 64 nm. Of
+the 1,688 in the M6 band, the 20 supply strap pairs at 5.4 um with their
+0.1 um clearance leave about 1,350, for 439 bits on the lane's west
+edge, the widest group: one pin every 3.1 free tracks, 0.246 um apart
+on average, against 0.251 um in the earlier outline. About 92 of them
+lie beside the SRAM row (above 86.40 um). The M4 bands have
+tracks every 48 nm and up to 187 bits (rb) in 24 um, one every 2.7
+tracks, as before. The pin placer stops with an error where a group has
+fewer free tracks than bits.
+
+8.5 Grid, buses and drop
+------------------------
+
+The supply straps keep their pitches (M5 2.7 um, M6 5.4 um in the
+partitions; M7 5.4 um and M8 and M9 10 um at the top), so a lane has 20
+M6 pin pairs, against 21 before, over a core 2% lower; its current over
+its area, and the drop across its own grid, rise by about that much.
+The lanes' origins fall at new phases of the top's 5.4 um M7 pitch,
+which moves the stubs of their M6 pins past the last M7 via; section 9.1
+bounds the drop along them again from the layout. The bumps keep their
+50 um lattice, centred on the smaller die, and are written from its
+final layout.
+
+The lane's width is unchanged, so the runs of the lane feedthroughs
+(bus plan, section 3.2) keep their 88 um bound; the window's buses
+start 0.432 um further east. No bus changes layer, station or cycle
+count.
+
+8.6 Outline of this release
+---------------------------
+
 The table gives each level's die and core as the floorplan check reads
 them from the placed databases.
 
-.. table:: Outlines at RTL freeze
+.. table:: Outlines
 
    ==========  ==================  ===========  ==================  ===========  ====================
    Level       Die (um)            Die (um2)    Core (um)           Core (um2)   Utilization at start
    ==========  ==================  ===========  ==================  ===========  ====================
-   nlc_lane    78.000 x 112.320    8,760.96     77.976 x 109.890    8,568.8      52.6%
-   nlc_window  30.144 x 112.320    3,385.77     30.132 x 109.890    3,311.2      58.0%
-   nlc_slice   404.160 x 124.590   50,354.3     404.136 x 124.200   50,193.7     14.9% (top cells only)
+   nlc_lane    78.000 x 110.160    8,592.48     77.976 x 107.730    8,400.4      53.8%
+   nlc_window  30.576 x 110.160    3,368.25     30.564 x 107.730    3,292.7      58.4%
+   nlc_slice   404.592 x 122.430   49,534.2     404.568 x 122.040   49,373.5     (top cells only)
    ==========  ==================  ===========  ==================  ===========  ====================
 
-The core of each level starts 0.270 um above its die's south edge.
+The core of each level starts 0.270 um above its die's south edge. The
+outline of release 1.0 and 1.1 (lane 78.000 x 112.320 um, window
+30.144 x 112.320 um, slice 404.160 x 124.590 um) started the lane at
+52.6%.
 
 9 Power grid
 ============

@@ -24,10 +24,10 @@ foreach partition {nlc_lane nlc_window} {
 # west to east in data-flow order, with 12 um channels c0 to c3
 # between them and the 12 um east strip c4. As in the partitions,
 # the core leaves one row at the south edge.
-set die_width   404.160
-set die_height  124.590
+set die_width   404.592
+set die_height  122.430
 set core_bottom   0.270
-set core_top    124.470
+set core_top    122.310
 set max_layer   M7
 
 # ================================================================
@@ -43,10 +43,10 @@ set max_layer   M7
 #   instance  x
 set partition_columns {
   u_window    2.016
-  u_lane0    44.160
-  u_lane1   134.160
-  u_lane2   224.160
-  u_lane3   314.160
+  u_lane0    44.592
+  u_lane1   134.592
+  u_lane2   224.592
+  u_lane3   314.592
 }
 set partition_y 11.712
 

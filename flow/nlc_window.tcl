@@ -9,7 +9,7 @@ source flow/partition.tcl
 # Floorplan
 # ================================================================
 
-set die_width  30.144
+set die_width  30.576
 set die_height $partition_height
 
 # ================================================================

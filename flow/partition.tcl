@@ -8,7 +8,7 @@
 # lie on one track. Both partitions therefore take their supply straps
 # and east and west pin slots from this file.
 
-set partition_height 112.32
+set partition_height 110.16
 set max_layer        M6
 
 # The core leaves one row free at the south edge and 2.16 um at the
@@ -17,7 +17,7 @@ set max_layer        M6
 # the origin, as is an SRAM's origin when it stands flush with it, so
 # the SRAM's M4 pins fall on the M4 tracks.
 set core_bottom      0.270
-set core_top       110.160
+set core_top       108.000
 
 # ================================================================
 # Power grid
@@ -55,11 +55,11 @@ set grid_straps {
 # its fields. A field's width is that of its widest port on the
 # level, with the direction suffix dropped, so a lane's west and
 # east edges and the window's east edge agree. The M4 bands stay
-# below the SRAM row, whose south edge is at 88.56 um in a lane.
+# below the SRAM row, whose south edge is at 86.40 um in a lane.
 #
 #   group  layer  low      high     fields
 set edge_groups {
-  win    M6     1.000  111.000  {win_valid win_mark win_tag win_frame win_notrain win_data}
+  win    M6     1.000  109.000  {win_valid win_mark win_tag win_frame win_notrain win_data}
   llr    M4     1.000   26.000  {llr}
   par    M4    26.600   41.600  {par_coef par_scale par_thresh}
   soft   M4    42.200   58.400  {soft}

@@ -15,9 +15,9 @@ set build_dir $::env(BUILD_DIR)
 #
 #   level         width  height  utilization  srams  signal layers
 set plan {
-  nlc_lane     { 78.0    112.32  54           3      {M2 M6}}
-  nlc_window   { 30.144  112.32  58           0      {M2 M6}}
-  nlc_slice    {404.16   124.59  {}           0      {M2 M7}}
+  nlc_lane     { 78.0    110.16  54           3      {M2 M6}}
+  nlc_window   { 30.576  110.16  58           0      {M2 M6}}
+  nlc_slice    {404.592  122.43  {}           0      {M2 M7}}
 }
 set plan_south 12.0
 
@@ -337,14 +337,14 @@ if {$stated < 0 || $parsed != $stated || [llength $rows] == 0} {
   set measured [expr {100.0 * $area / $free}]
 }
 
-# The outline is sized for the starting utilization; a netlist that
-# moves it by more than three points calls for a new outline.
-set utilization_tolerance 3.0
+# The outline is sized for the starting utilization, and the plan holds
+# each partition within half a point of its target.
+set utilization_tolerance 0.5
 if {$plan_utilization eq ""} {
   puts [format "utilization  %.1f%% at the floorplan; the plan sets no target for %s" $measured $level]
 } else {
   if {$measured < 0 || abs($measured - $plan_utilization) > $utilization_tolerance} {
-    fail utilization [format "%.1f%% at the floorplan, the plan %s%% within %.0f points" $measured $plan_utilization $utilization_tolerance]
+    fail utilization [format "%.1f%% at the floorplan, the plan %s%% within %.1f points" $measured $plan_utilization $utilization_tolerance]
   }
   puts [format "utilization  %.1f%% at the floorplan; plan %s%%" $measured $plan_utilization]
 }
@@ -551,10 +551,10 @@ puts "pins         $ports ports: [join [lmap {edge count} $counts {list $count $
 #   instance  master      x
 set plan_columns {
   u_window  nlc_window    2.016
-  u_lane0   nlc_lane     44.16
-  u_lane1   nlc_lane    134.16
-  u_lane2   nlc_lane    224.16
-  u_lane3   nlc_lane    314.16
+  u_lane0   nlc_lane     44.592
+  u_lane1   nlc_lane    134.592
+  u_lane2   nlc_lane    224.592
+  u_lane3   nlc_lane    314.592
 }
 set plan_channel 12.0
 

@@ -63,3 +63,9 @@ name    = "class_search_wide_window"
 patch   = "tests/faults/class_search_wide_window.patch"
 command = "python3 scripts/class_search.py"
 says    = "FAIL class 3 rounded sums above the mutated negative clamp"
+
+[[fault]]
+name    = "floorplan_lane_column_1_0"
+patch   = "tests/faults/floorplan_lane_column_1_0.patch"
+command = "make check-floorplan-nlc_lane THREADS=2"
+says    = "FAIL utilization"

@@ -60,188 +60,188 @@ macro_mw.nlc_window = 6.92
 
 # Bump feed points on M9, written by scripts/bump_sources.py from the final DEF
 sources.VDD = [
-  ["M9", 8.400, 29.295], ["M9", 8.400, 31.295], ["M9", 8.400, 33.295], ["M9", 8.400, 35.295],
-  ["M9", 8.400, 37.295], ["M9", 8.400, 39.295], ["M9", 8.400, 41.295], ["M9", 8.400, 43.295],
-  ["M9", 8.400, 45.295], ["M9", 8.400, 79.295], ["M9", 8.400, 81.295], ["M9", 8.400, 83.295],
-  ["M9", 8.400, 85.295], ["M9", 8.400, 87.295], ["M9", 8.400, 89.295], ["M9", 8.400, 91.295],
-  ["M9", 8.400, 93.295], ["M9", 8.400, 95.295], ["M9", 18.400, 29.295], ["M9", 18.400, 31.295],
-  ["M9", 18.400, 33.295], ["M9", 18.400, 35.295], ["M9", 18.400, 37.295], ["M9", 18.400, 39.295],
-  ["M9", 18.400, 41.295], ["M9", 18.400, 43.295], ["M9", 18.400, 45.295], ["M9", 18.400, 79.295],
-  ["M9", 18.400, 81.295], ["M9", 18.400, 83.295], ["M9", 18.400, 85.295], ["M9", 18.400, 87.295],
-  ["M9", 18.400, 89.295], ["M9", 18.400, 91.295], ["M9", 18.400, 93.295], ["M9", 18.400, 95.295],
-  ["M9", 58.400, 29.295], ["M9", 58.400, 31.295], ["M9", 58.400, 33.295], ["M9", 58.400, 35.295],
-  ["M9", 58.400, 37.295], ["M9", 58.400, 39.295], ["M9", 58.400, 41.295], ["M9", 58.400, 43.295],
-  ["M9", 58.400, 45.295], ["M9", 58.400, 79.295], ["M9", 58.400, 81.295], ["M9", 58.400, 83.295],
-  ["M9", 58.400, 85.295], ["M9", 58.400, 87.295], ["M9", 58.400, 89.295], ["M9", 58.400, 91.295],
-  ["M9", 58.400, 93.295], ["M9", 58.400, 95.295], ["M9", 68.400, 29.295], ["M9", 68.400, 31.295],
-  ["M9", 68.400, 33.295], ["M9", 68.400, 35.295], ["M9", 68.400, 37.295], ["M9", 68.400, 39.295],
-  ["M9", 68.400, 41.295], ["M9", 68.400, 43.295], ["M9", 68.400, 45.295], ["M9", 68.400, 79.295],
-  ["M9", 68.400, 81.295], ["M9", 68.400, 83.295], ["M9", 68.400, 85.295], ["M9", 68.400, 87.295],
-  ["M9", 68.400, 89.295], ["M9", 68.400, 91.295], ["M9", 68.400, 93.295], ["M9", 68.400, 95.295],
-  ["M9", 108.400, 29.295], ["M9", 108.400, 31.295], ["M9", 108.400, 33.295], ["M9", 108.400, 35.295],
-  ["M9", 108.400, 37.295], ["M9", 108.400, 39.295], ["M9", 108.400, 41.295], ["M9", 108.400, 43.295],
-  ["M9", 108.400, 45.295], ["M9", 108.400, 79.295], ["M9", 108.400, 81.295], ["M9", 108.400, 83.295],
-  ["M9", 108.400, 85.295], ["M9", 108.400, 87.295], ["M9", 108.400, 89.295], ["M9", 108.400, 91.295],
-  ["M9", 108.400, 93.295], ["M9", 108.400, 95.295], ["M9", 118.400, 29.295], ["M9", 118.400, 31.295],
-  ["M9", 118.400, 33.295], ["M9", 118.400, 35.295], ["M9", 118.400, 37.295], ["M9", 118.400, 39.295],
-  ["M9", 118.400, 41.295], ["M9", 118.400, 43.295], ["M9", 118.400, 45.295], ["M9", 118.400, 79.295],
-  ["M9", 118.400, 81.295], ["M9", 118.400, 83.295], ["M9", 118.400, 85.295], ["M9", 118.400, 87.295],
-  ["M9", 118.400, 89.295], ["M9", 118.400, 91.295], ["M9", 118.400, 93.295], ["M9", 118.400, 95.295],
-  ["M9", 158.400, 29.295], ["M9", 158.400, 31.295], ["M9", 158.400, 33.295], ["M9", 158.400, 35.295],
-  ["M9", 158.400, 37.295], ["M9", 158.400, 39.295], ["M9", 158.400, 41.295], ["M9", 158.400, 43.295],
-  ["M9", 158.400, 45.295], ["M9", 158.400, 79.295], ["M9", 158.400, 81.295], ["M9", 158.400, 83.295],
-  ["M9", 158.400, 85.295], ["M9", 158.400, 87.295], ["M9", 158.400, 89.295], ["M9", 158.400, 91.295],
-  ["M9", 158.400, 93.295], ["M9", 158.400, 95.295], ["M9", 168.400, 29.295], ["M9", 168.400, 31.295],
-  ["M9", 168.400, 33.295], ["M9", 168.400, 35.295], ["M9", 168.400, 37.295], ["M9", 168.400, 39.295],
-  ["M9", 168.400, 41.295], ["M9", 168.400, 43.295], ["M9", 168.400, 45.295], ["M9", 168.400, 79.295],
-  ["M9", 168.400, 81.295], ["M9", 168.400, 83.295], ["M9", 168.400, 85.295], ["M9", 168.400, 87.295],
-  ["M9", 168.400, 89.295], ["M9", 168.400, 91.295], ["M9", 168.400, 93.295], ["M9", 168.400, 95.295],
-  ["M9", 208.400, 29.295], ["M9", 208.400, 31.295], ["M9", 208.400, 33.295], ["M9", 208.400, 35.295],
-  ["M9", 208.400, 37.295], ["M9", 208.400, 39.295], ["M9", 208.400, 41.295], ["M9", 208.400, 43.295],
-  ["M9", 208.400, 45.295], ["M9", 208.400, 79.295], ["M9", 208.400, 81.295], ["M9", 208.400, 83.295],
-  ["M9", 208.400, 85.295], ["M9", 208.400, 87.295], ["M9", 208.400, 89.295], ["M9", 208.400, 91.295],
-  ["M9", 208.400, 93.295], ["M9", 208.400, 95.295], ["M9", 218.400, 29.295], ["M9", 218.400, 31.295],
-  ["M9", 218.400, 33.295], ["M9", 218.400, 35.295], ["M9", 218.400, 37.295], ["M9", 218.400, 39.295],
-  ["M9", 218.400, 41.295], ["M9", 218.400, 43.295], ["M9", 218.400, 45.295], ["M9", 218.400, 79.295],
-  ["M9", 218.400, 81.295], ["M9", 218.400, 83.295], ["M9", 218.400, 85.295], ["M9", 218.400, 87.295],
-  ["M9", 218.400, 89.295], ["M9", 218.400, 91.295], ["M9", 218.400, 93.295], ["M9", 218.400, 95.295],
-  ["M9", 258.400, 29.295], ["M9", 258.400, 31.295], ["M9", 258.400, 33.295], ["M9", 258.400, 35.295],
-  ["M9", 258.400, 37.295], ["M9", 258.400, 39.295], ["M9", 258.400, 41.295], ["M9", 258.400, 43.295],
-  ["M9", 258.400, 45.295], ["M9", 258.400, 79.295], ["M9", 258.400, 81.295], ["M9", 258.400, 83.295],
-  ["M9", 258.400, 85.295], ["M9", 258.400, 87.295], ["M9", 258.400, 89.295], ["M9", 258.400, 91.295],
-  ["M9", 258.400, 93.295], ["M9", 258.400, 95.295], ["M9", 268.400, 29.295], ["M9", 268.400, 31.295],
-  ["M9", 268.400, 33.295], ["M9", 268.400, 35.295], ["M9", 268.400, 37.295], ["M9", 268.400, 39.295],
-  ["M9", 268.400, 41.295], ["M9", 268.400, 43.295], ["M9", 268.400, 45.295], ["M9", 268.400, 79.295],
-  ["M9", 268.400, 81.295], ["M9", 268.400, 83.295], ["M9", 268.400, 85.295], ["M9", 268.400, 87.295],
-  ["M9", 268.400, 89.295], ["M9", 268.400, 91.295], ["M9", 268.400, 93.295], ["M9", 268.400, 95.295],
-  ["M9", 308.400, 29.295], ["M9", 308.400, 31.295], ["M9", 308.400, 33.295], ["M9", 308.400, 35.295],
-  ["M9", 308.400, 37.295], ["M9", 308.400, 39.295], ["M9", 308.400, 41.295], ["M9", 308.400, 43.295],
-  ["M9", 308.400, 45.295], ["M9", 308.400, 79.295], ["M9", 308.400, 81.295], ["M9", 308.400, 83.295],
-  ["M9", 308.400, 85.295], ["M9", 308.400, 87.295], ["M9", 308.400, 89.295], ["M9", 308.400, 91.295],
-  ["M9", 308.400, 93.295], ["M9", 308.400, 95.295], ["M9", 318.400, 29.295], ["M9", 318.400, 31.295],
-  ["M9", 318.400, 33.295], ["M9", 318.400, 35.295], ["M9", 318.400, 37.295], ["M9", 318.400, 39.295],
-  ["M9", 318.400, 41.295], ["M9", 318.400, 43.295], ["M9", 318.400, 45.295], ["M9", 318.400, 79.295],
-  ["M9", 318.400, 81.295], ["M9", 318.400, 83.295], ["M9", 318.400, 85.295], ["M9", 318.400, 87.295],
-  ["M9", 318.400, 89.295], ["M9", 318.400, 91.295], ["M9", 318.400, 93.295], ["M9", 318.400, 95.295],
-  ["M9", 358.400, 29.295], ["M9", 358.400, 31.295], ["M9", 358.400, 33.295], ["M9", 358.400, 35.295],
-  ["M9", 358.400, 37.295], ["M9", 358.400, 39.295], ["M9", 358.400, 41.295], ["M9", 358.400, 43.295],
-  ["M9", 358.400, 45.295], ["M9", 358.400, 79.295], ["M9", 358.400, 81.295], ["M9", 358.400, 83.295],
-  ["M9", 358.400, 85.295], ["M9", 358.400, 87.295], ["M9", 358.400, 89.295], ["M9", 358.400, 91.295],
-  ["M9", 358.400, 93.295], ["M9", 358.400, 95.295], ["M9", 368.400, 29.295], ["M9", 368.400, 31.295],
-  ["M9", 368.400, 33.295], ["M9", 368.400, 35.295], ["M9", 368.400, 37.295], ["M9", 368.400, 39.295],
-  ["M9", 368.400, 41.295], ["M9", 368.400, 43.295], ["M9", 368.400, 45.295], ["M9", 368.400, 79.295],
-  ["M9", 368.400, 81.295], ["M9", 368.400, 83.295], ["M9", 368.400, 85.295], ["M9", 368.400, 87.295],
-  ["M9", 368.400, 89.295], ["M9", 368.400, 91.295], ["M9", 368.400, 93.295], ["M9", 368.400, 95.295],
+  ["M9", 8.400, 28.215], ["M9", 8.400, 30.215], ["M9", 8.400, 32.215], ["M9", 8.400, 34.215],
+  ["M9", 8.400, 36.215], ["M9", 8.400, 38.215], ["M9", 8.400, 40.215], ["M9", 8.400, 42.215],
+  ["M9", 8.400, 44.215], ["M9", 8.400, 78.215], ["M9", 8.400, 80.215], ["M9", 8.400, 82.215],
+  ["M9", 8.400, 84.215], ["M9", 8.400, 86.215], ["M9", 8.400, 88.215], ["M9", 8.400, 90.215],
+  ["M9", 8.400, 92.215], ["M9", 8.400, 94.215], ["M9", 18.400, 28.215], ["M9", 18.400, 30.215],
+  ["M9", 18.400, 32.215], ["M9", 18.400, 34.215], ["M9", 18.400, 36.215], ["M9", 18.400, 38.215],
+  ["M9", 18.400, 40.215], ["M9", 18.400, 42.215], ["M9", 18.400, 44.215], ["M9", 18.400, 78.215],
+  ["M9", 18.400, 80.215], ["M9", 18.400, 82.215], ["M9", 18.400, 84.215], ["M9", 18.400, 86.215],
+  ["M9", 18.400, 88.215], ["M9", 18.400, 90.215], ["M9", 18.400, 92.215], ["M9", 18.400, 94.215],
+  ["M9", 58.400, 28.215], ["M9", 58.400, 30.215], ["M9", 58.400, 32.215], ["M9", 58.400, 34.215],
+  ["M9", 58.400, 36.215], ["M9", 58.400, 38.215], ["M9", 58.400, 40.215], ["M9", 58.400, 42.215],
+  ["M9", 58.400, 44.215], ["M9", 58.400, 78.215], ["M9", 58.400, 80.215], ["M9", 58.400, 82.215],
+  ["M9", 58.400, 84.215], ["M9", 58.400, 86.215], ["M9", 58.400, 88.215], ["M9", 58.400, 90.215],
+  ["M9", 58.400, 92.215], ["M9", 58.400, 94.215], ["M9", 68.400, 28.215], ["M9", 68.400, 30.215],
+  ["M9", 68.400, 32.215], ["M9", 68.400, 34.215], ["M9", 68.400, 36.215], ["M9", 68.400, 38.215],
+  ["M9", 68.400, 40.215], ["M9", 68.400, 42.215], ["M9", 68.400, 44.215], ["M9", 68.400, 78.215],
+  ["M9", 68.400, 80.215], ["M9", 68.400, 82.215], ["M9", 68.400, 84.215], ["M9", 68.400, 86.215],
+  ["M9", 68.400, 88.215], ["M9", 68.400, 90.215], ["M9", 68.400, 92.215], ["M9", 68.400, 94.215],
+  ["M9", 108.400, 28.215], ["M9", 108.400, 30.215], ["M9", 108.400, 32.215], ["M9", 108.400, 34.215],
+  ["M9", 108.400, 36.215], ["M9", 108.400, 38.215], ["M9", 108.400, 40.215], ["M9", 108.400, 42.215],
+  ["M9", 108.400, 44.215], ["M9", 108.400, 78.215], ["M9", 108.400, 80.215], ["M9", 108.400, 82.215],
+  ["M9", 108.400, 84.215], ["M9", 108.400, 86.215], ["M9", 108.400, 88.215], ["M9", 108.400, 90.215],
+  ["M9", 108.400, 92.215], ["M9", 108.400, 94.215], ["M9", 118.400, 28.215], ["M9", 118.400, 30.215],
+  ["M9", 118.400, 32.215], ["M9", 118.400, 34.215], ["M9", 118.400, 36.215], ["M9", 118.400, 38.215],
+  ["M9", 118.400, 40.215], ["M9", 118.400, 42.215], ["M9", 118.400, 44.215], ["M9", 118.400, 78.215],
+  ["M9", 118.400, 80.215], ["M9", 118.400, 82.215], ["M9", 118.400, 84.215], ["M9", 118.400, 86.215],
+  ["M9", 118.400, 88.215], ["M9", 118.400, 90.215], ["M9", 118.400, 92.215], ["M9", 118.400, 94.215],
+  ["M9", 158.400, 28.215], ["M9", 158.400, 30.215], ["M9", 158.400, 32.215], ["M9", 158.400, 34.215],
+  ["M9", 158.400, 36.215], ["M9", 158.400, 38.215], ["M9", 158.400, 40.215], ["M9", 158.400, 42.215],
+  ["M9", 158.400, 44.215], ["M9", 158.400, 78.215], ["M9", 158.400, 80.215], ["M9", 158.400, 82.215],
+  ["M9", 158.400, 84.215], ["M9", 158.400, 86.215], ["M9", 158.400, 88.215], ["M9", 158.400, 90.215],
+  ["M9", 158.400, 92.215], ["M9", 158.400, 94.215], ["M9", 168.400, 28.215], ["M9", 168.400, 30.215],
+  ["M9", 168.400, 32.215], ["M9", 168.400, 34.215], ["M9", 168.400, 36.215], ["M9", 168.400, 38.215],
+  ["M9", 168.400, 40.215], ["M9", 168.400, 42.215], ["M9", 168.400, 44.215], ["M9", 168.400, 78.215],
+  ["M9", 168.400, 80.215], ["M9", 168.400, 82.215], ["M9", 168.400, 84.215], ["M9", 168.400, 86.215],
+  ["M9", 168.400, 88.215], ["M9", 168.400, 90.215], ["M9", 168.400, 92.215], ["M9", 168.400, 94.215],
+  ["M9", 208.400, 28.215], ["M9", 208.400, 30.215], ["M9", 208.400, 32.215], ["M9", 208.400, 34.215],
+  ["M9", 208.400, 36.215], ["M9", 208.400, 38.215], ["M9", 208.400, 40.215], ["M9", 208.400, 42.215],
+  ["M9", 208.400, 44.215], ["M9", 208.400, 78.215], ["M9", 208.400, 80.215], ["M9", 208.400, 82.215],
+  ["M9", 208.400, 84.215], ["M9", 208.400, 86.215], ["M9", 208.400, 88.215], ["M9", 208.400, 90.215],
+  ["M9", 208.400, 92.215], ["M9", 208.400, 94.215], ["M9", 218.400, 28.215], ["M9", 218.400, 30.215],
+  ["M9", 218.400, 32.215], ["M9", 218.400, 34.215], ["M9", 218.400, 36.215], ["M9", 218.400, 38.215],
+  ["M9", 218.400, 40.215], ["M9", 218.400, 42.215], ["M9", 218.400, 44.215], ["M9", 218.400, 78.215],
+  ["M9", 218.400, 80.215], ["M9", 218.400, 82.215], ["M9", 218.400, 84.215], ["M9", 218.400, 86.215],
+  ["M9", 218.400, 88.215], ["M9", 218.400, 90.215], ["M9", 218.400, 92.215], ["M9", 218.400, 94.215],
+  ["M9", 258.400, 28.215], ["M9", 258.400, 30.215], ["M9", 258.400, 32.215], ["M9", 258.400, 34.215],
+  ["M9", 258.400, 36.215], ["M9", 258.400, 38.215], ["M9", 258.400, 40.215], ["M9", 258.400, 42.215],
+  ["M9", 258.400, 44.215], ["M9", 258.400, 78.215], ["M9", 258.400, 80.215], ["M9", 258.400, 82.215],
+  ["M9", 258.400, 84.215], ["M9", 258.400, 86.215], ["M9", 258.400, 88.215], ["M9", 258.400, 90.215],
+  ["M9", 258.400, 92.215], ["M9", 258.400, 94.215], ["M9", 268.400, 28.215], ["M9", 268.400, 30.215],
+  ["M9", 268.400, 32.215], ["M9", 268.400, 34.215], ["M9", 268.400, 36.215], ["M9", 268.400, 38.215],
+  ["M9", 268.400, 40.215], ["M9", 268.400, 42.215], ["M9", 268.400, 44.215], ["M9", 268.400, 78.215],
+  ["M9", 268.400, 80.215], ["M9", 268.400, 82.215], ["M9", 268.400, 84.215], ["M9", 268.400, 86.215],
+  ["M9", 268.400, 88.215], ["M9", 268.400, 90.215], ["M9", 268.400, 92.215], ["M9", 268.400, 94.215],
+  ["M9", 308.400, 28.215], ["M9", 308.400, 30.215], ["M9", 308.400, 32.215], ["M9", 308.400, 34.215],
+  ["M9", 308.400, 36.215], ["M9", 308.400, 38.215], ["M9", 308.400, 40.215], ["M9", 308.400, 42.215],
+  ["M9", 308.400, 44.215], ["M9", 308.400, 78.215], ["M9", 308.400, 80.215], ["M9", 308.400, 82.215],
+  ["M9", 308.400, 84.215], ["M9", 308.400, 86.215], ["M9", 308.400, 88.215], ["M9", 308.400, 90.215],
+  ["M9", 308.400, 92.215], ["M9", 308.400, 94.215], ["M9", 318.400, 28.215], ["M9", 318.400, 30.215],
+  ["M9", 318.400, 32.215], ["M9", 318.400, 34.215], ["M9", 318.400, 36.215], ["M9", 318.400, 38.215],
+  ["M9", 318.400, 40.215], ["M9", 318.400, 42.215], ["M9", 318.400, 44.215], ["M9", 318.400, 78.215],
+  ["M9", 318.400, 80.215], ["M9", 318.400, 82.215], ["M9", 318.400, 84.215], ["M9", 318.400, 86.215],
+  ["M9", 318.400, 88.215], ["M9", 318.400, 90.215], ["M9", 318.400, 92.215], ["M9", 318.400, 94.215],
+  ["M9", 358.400, 28.215], ["M9", 358.400, 30.215], ["M9", 358.400, 32.215], ["M9", 358.400, 34.215],
+  ["M9", 358.400, 36.215], ["M9", 358.400, 38.215], ["M9", 358.400, 40.215], ["M9", 358.400, 42.215],
+  ["M9", 358.400, 44.215], ["M9", 358.400, 78.215], ["M9", 358.400, 80.215], ["M9", 358.400, 82.215],
+  ["M9", 358.400, 84.215], ["M9", 358.400, 86.215], ["M9", 358.400, 88.215], ["M9", 358.400, 90.215],
+  ["M9", 358.400, 92.215], ["M9", 358.400, 94.215], ["M9", 368.400, 28.215], ["M9", 368.400, 30.215],
+  ["M9", 368.400, 32.215], ["M9", 368.400, 34.215], ["M9", 368.400, 36.215], ["M9", 368.400, 38.215],
+  ["M9", 368.400, 40.215], ["M9", 368.400, 42.215], ["M9", 368.400, 44.215], ["M9", 368.400, 78.215],
+  ["M9", 368.400, 80.215], ["M9", 368.400, 82.215], ["M9", 368.400, 84.215], ["M9", 368.400, 86.215],
+  ["M9", 368.400, 88.215], ["M9", 368.400, 90.215], ["M9", 368.400, 92.215], ["M9", 368.400, 94.215],
 ]
 sources.VSS = [
-  ["M9", 35.000, 4.295], ["M9", 35.000, 6.295], ["M9", 35.000, 8.295], ["M9", 35.000, 10.295],
-  ["M9", 35.000, 12.295], ["M9", 35.000, 14.295], ["M9", 35.000, 16.295], ["M9", 35.000, 18.295],
-  ["M9", 35.000, 20.295], ["M9", 35.000, 54.295], ["M9", 35.000, 56.295], ["M9", 35.000, 58.295],
-  ["M9", 35.000, 60.295], ["M9", 35.000, 62.295], ["M9", 35.000, 64.295], ["M9", 35.000, 66.295],
-  ["M9", 35.000, 68.295], ["M9", 35.000, 70.295], ["M9", 35.000, 104.295], ["M9", 35.000, 106.295],
-  ["M9", 35.000, 108.295], ["M9", 35.000, 110.295], ["M9", 35.000, 112.295], ["M9", 35.000, 114.295],
-  ["M9", 35.000, 116.295], ["M9", 35.000, 118.295], ["M9", 35.000, 120.295], ["M9", 45.000, 4.295],
-  ["M9", 45.000, 6.295], ["M9", 45.000, 8.295], ["M9", 45.000, 10.295], ["M9", 45.000, 12.295],
-  ["M9", 45.000, 14.295], ["M9", 45.000, 16.295], ["M9", 45.000, 18.295], ["M9", 45.000, 20.295],
-  ["M9", 45.000, 54.295], ["M9", 45.000, 56.295], ["M9", 45.000, 58.295], ["M9", 45.000, 60.295],
-  ["M9", 45.000, 62.295], ["M9", 45.000, 64.295], ["M9", 45.000, 66.295], ["M9", 45.000, 68.295],
-  ["M9", 45.000, 70.295], ["M9", 45.000, 104.295], ["M9", 45.000, 106.295], ["M9", 45.000, 108.295],
-  ["M9", 45.000, 110.295], ["M9", 45.000, 112.295], ["M9", 45.000, 114.295], ["M9", 45.000, 116.295],
-  ["M9", 45.000, 118.295], ["M9", 45.000, 120.295], ["M9", 85.000, 4.295], ["M9", 85.000, 6.295],
-  ["M9", 85.000, 8.295], ["M9", 85.000, 10.295], ["M9", 85.000, 12.295], ["M9", 85.000, 14.295],
-  ["M9", 85.000, 16.295], ["M9", 85.000, 18.295], ["M9", 85.000, 20.295], ["M9", 85.000, 54.295],
-  ["M9", 85.000, 56.295], ["M9", 85.000, 58.295], ["M9", 85.000, 60.295], ["M9", 85.000, 62.295],
-  ["M9", 85.000, 64.295], ["M9", 85.000, 66.295], ["M9", 85.000, 68.295], ["M9", 85.000, 70.295],
-  ["M9", 85.000, 104.295], ["M9", 85.000, 106.295], ["M9", 85.000, 108.295], ["M9", 85.000, 110.295],
-  ["M9", 85.000, 112.295], ["M9", 85.000, 114.295], ["M9", 85.000, 116.295], ["M9", 85.000, 118.295],
-  ["M9", 85.000, 120.295], ["M9", 95.000, 4.295], ["M9", 95.000, 6.295], ["M9", 95.000, 8.295],
-  ["M9", 95.000, 10.295], ["M9", 95.000, 12.295], ["M9", 95.000, 14.295], ["M9", 95.000, 16.295],
-  ["M9", 95.000, 18.295], ["M9", 95.000, 20.295], ["M9", 95.000, 54.295], ["M9", 95.000, 56.295],
-  ["M9", 95.000, 58.295], ["M9", 95.000, 60.295], ["M9", 95.000, 62.295], ["M9", 95.000, 64.295],
-  ["M9", 95.000, 66.295], ["M9", 95.000, 68.295], ["M9", 95.000, 70.295], ["M9", 95.000, 104.295],
-  ["M9", 95.000, 106.295], ["M9", 95.000, 108.295], ["M9", 95.000, 110.295], ["M9", 95.000, 112.295],
-  ["M9", 95.000, 114.295], ["M9", 95.000, 116.295], ["M9", 95.000, 118.295], ["M9", 95.000, 120.295],
-  ["M9", 135.000, 4.295], ["M9", 135.000, 6.295], ["M9", 135.000, 8.295], ["M9", 135.000, 10.295],
-  ["M9", 135.000, 12.295], ["M9", 135.000, 14.295], ["M9", 135.000, 16.295], ["M9", 135.000, 18.295],
-  ["M9", 135.000, 20.295], ["M9", 135.000, 54.295], ["M9", 135.000, 56.295], ["M9", 135.000, 58.295],
-  ["M9", 135.000, 60.295], ["M9", 135.000, 62.295], ["M9", 135.000, 64.295], ["M9", 135.000, 66.295],
-  ["M9", 135.000, 68.295], ["M9", 135.000, 70.295], ["M9", 135.000, 104.295], ["M9", 135.000, 106.295],
-  ["M9", 135.000, 108.295], ["M9", 135.000, 110.295], ["M9", 135.000, 112.295], ["M9", 135.000, 114.295],
-  ["M9", 135.000, 116.295], ["M9", 135.000, 118.295], ["M9", 135.000, 120.295], ["M9", 145.000, 4.295],
-  ["M9", 145.000, 6.295], ["M9", 145.000, 8.295], ["M9", 145.000, 10.295], ["M9", 145.000, 12.295],
-  ["M9", 145.000, 14.295], ["M9", 145.000, 16.295], ["M9", 145.000, 18.295], ["M9", 145.000, 20.295],
-  ["M9", 145.000, 54.295], ["M9", 145.000, 56.295], ["M9", 145.000, 58.295], ["M9", 145.000, 60.295],
-  ["M9", 145.000, 62.295], ["M9", 145.000, 64.295], ["M9", 145.000, 66.295], ["M9", 145.000, 68.295],
-  ["M9", 145.000, 70.295], ["M9", 145.000, 104.295], ["M9", 145.000, 106.295], ["M9", 145.000, 108.295],
-  ["M9", 145.000, 110.295], ["M9", 145.000, 112.295], ["M9", 145.000, 114.295], ["M9", 145.000, 116.295],
-  ["M9", 145.000, 118.295], ["M9", 145.000, 120.295], ["M9", 185.000, 4.295], ["M9", 185.000, 6.295],
-  ["M9", 185.000, 8.295], ["M9", 185.000, 10.295], ["M9", 185.000, 12.295], ["M9", 185.000, 14.295],
-  ["M9", 185.000, 16.295], ["M9", 185.000, 18.295], ["M9", 185.000, 20.295], ["M9", 185.000, 54.295],
-  ["M9", 185.000, 56.295], ["M9", 185.000, 58.295], ["M9", 185.000, 60.295], ["M9", 185.000, 62.295],
-  ["M9", 185.000, 64.295], ["M9", 185.000, 66.295], ["M9", 185.000, 68.295], ["M9", 185.000, 70.295],
-  ["M9", 185.000, 104.295], ["M9", 185.000, 106.295], ["M9", 185.000, 108.295], ["M9", 185.000, 110.295],
-  ["M9", 185.000, 112.295], ["M9", 185.000, 114.295], ["M9", 185.000, 116.295], ["M9", 185.000, 118.295],
-  ["M9", 185.000, 120.295], ["M9", 195.000, 4.295], ["M9", 195.000, 6.295], ["M9", 195.000, 8.295],
-  ["M9", 195.000, 10.295], ["M9", 195.000, 12.295], ["M9", 195.000, 14.295], ["M9", 195.000, 16.295],
-  ["M9", 195.000, 18.295], ["M9", 195.000, 20.295], ["M9", 195.000, 54.295], ["M9", 195.000, 56.295],
-  ["M9", 195.000, 58.295], ["M9", 195.000, 60.295], ["M9", 195.000, 62.295], ["M9", 195.000, 64.295],
-  ["M9", 195.000, 66.295], ["M9", 195.000, 68.295], ["M9", 195.000, 70.295], ["M9", 195.000, 104.295],
-  ["M9", 195.000, 106.295], ["M9", 195.000, 108.295], ["M9", 195.000, 110.295], ["M9", 195.000, 112.295],
-  ["M9", 195.000, 114.295], ["M9", 195.000, 116.295], ["M9", 195.000, 118.295], ["M9", 195.000, 120.295],
-  ["M9", 235.000, 4.295], ["M9", 235.000, 6.295], ["M9", 235.000, 8.295], ["M9", 235.000, 10.295],
-  ["M9", 235.000, 12.295], ["M9", 235.000, 14.295], ["M9", 235.000, 16.295], ["M9", 235.000, 18.295],
-  ["M9", 235.000, 20.295], ["M9", 235.000, 54.295], ["M9", 235.000, 56.295], ["M9", 235.000, 58.295],
-  ["M9", 235.000, 60.295], ["M9", 235.000, 62.295], ["M9", 235.000, 64.295], ["M9", 235.000, 66.295],
-  ["M9", 235.000, 68.295], ["M9", 235.000, 70.295], ["M9", 235.000, 104.295], ["M9", 235.000, 106.295],
-  ["M9", 235.000, 108.295], ["M9", 235.000, 110.295], ["M9", 235.000, 112.295], ["M9", 235.000, 114.295],
-  ["M9", 235.000, 116.295], ["M9", 235.000, 118.295], ["M9", 235.000, 120.295], ["M9", 245.000, 4.295],
-  ["M9", 245.000, 6.295], ["M9", 245.000, 8.295], ["M9", 245.000, 10.295], ["M9", 245.000, 12.295],
-  ["M9", 245.000, 14.295], ["M9", 245.000, 16.295], ["M9", 245.000, 18.295], ["M9", 245.000, 20.295],
-  ["M9", 245.000, 54.295], ["M9", 245.000, 56.295], ["M9", 245.000, 58.295], ["M9", 245.000, 60.295],
-  ["M9", 245.000, 62.295], ["M9", 245.000, 64.295], ["M9", 245.000, 66.295], ["M9", 245.000, 68.295],
-  ["M9", 245.000, 70.295], ["M9", 245.000, 104.295], ["M9", 245.000, 106.295], ["M9", 245.000, 108.295],
-  ["M9", 245.000, 110.295], ["M9", 245.000, 112.295], ["M9", 245.000, 114.295], ["M9", 245.000, 116.295],
-  ["M9", 245.000, 118.295], ["M9", 245.000, 120.295], ["M9", 285.000, 4.295], ["M9", 285.000, 6.295],
-  ["M9", 285.000, 8.295], ["M9", 285.000, 10.295], ["M9", 285.000, 12.295], ["M9", 285.000, 14.295],
-  ["M9", 285.000, 16.295], ["M9", 285.000, 18.295], ["M9", 285.000, 20.295], ["M9", 285.000, 54.295],
-  ["M9", 285.000, 56.295], ["M9", 285.000, 58.295], ["M9", 285.000, 60.295], ["M9", 285.000, 62.295],
-  ["M9", 285.000, 64.295], ["M9", 285.000, 66.295], ["M9", 285.000, 68.295], ["M9", 285.000, 70.295],
-  ["M9", 285.000, 104.295], ["M9", 285.000, 106.295], ["M9", 285.000, 108.295], ["M9", 285.000, 110.295],
-  ["M9", 285.000, 112.295], ["M9", 285.000, 114.295], ["M9", 285.000, 116.295], ["M9", 285.000, 118.295],
-  ["M9", 285.000, 120.295], ["M9", 295.000, 4.295], ["M9", 295.000, 6.295], ["M9", 295.000, 8.295],
-  ["M9", 295.000, 10.295], ["M9", 295.000, 12.295], ["M9", 295.000, 14.295], ["M9", 295.000, 16.295],
-  ["M9", 295.000, 18.295], ["M9", 295.000, 20.295], ["M9", 295.000, 54.295], ["M9", 295.000, 56.295],
-  ["M9", 295.000, 58.295], ["M9", 295.000, 60.295], ["M9", 295.000, 62.295], ["M9", 295.000, 64.295],
-  ["M9", 295.000, 66.295], ["M9", 295.000, 68.295], ["M9", 295.000, 70.295], ["M9", 295.000, 104.295],
-  ["M9", 295.000, 106.295], ["M9", 295.000, 108.295], ["M9", 295.000, 110.295], ["M9", 295.000, 112.295],
-  ["M9", 295.000, 114.295], ["M9", 295.000, 116.295], ["M9", 295.000, 118.295], ["M9", 295.000, 120.295],
-  ["M9", 335.000, 4.295], ["M9", 335.000, 6.295], ["M9", 335.000, 8.295], ["M9", 335.000, 10.295],
-  ["M9", 335.000, 12.295], ["M9", 335.000, 14.295], ["M9", 335.000, 16.295], ["M9", 335.000, 18.295],
-  ["M9", 335.000, 20.295], ["M9", 335.000, 54.295], ["M9", 335.000, 56.295], ["M9", 335.000, 58.295],
-  ["M9", 335.000, 60.295], ["M9", 335.000, 62.295], ["M9", 335.000, 64.295], ["M9", 335.000, 66.295],
-  ["M9", 335.000, 68.295], ["M9", 335.000, 70.295], ["M9", 335.000, 104.295], ["M9", 335.000, 106.295],
-  ["M9", 335.000, 108.295], ["M9", 335.000, 110.295], ["M9", 335.000, 112.295], ["M9", 335.000, 114.295],
-  ["M9", 335.000, 116.295], ["M9", 335.000, 118.295], ["M9", 335.000, 120.295], ["M9", 345.000, 4.295],
-  ["M9", 345.000, 6.295], ["M9", 345.000, 8.295], ["M9", 345.000, 10.295], ["M9", 345.000, 12.295],
-  ["M9", 345.000, 14.295], ["M9", 345.000, 16.295], ["M9", 345.000, 18.295], ["M9", 345.000, 20.295],
-  ["M9", 345.000, 54.295], ["M9", 345.000, 56.295], ["M9", 345.000, 58.295], ["M9", 345.000, 60.295],
-  ["M9", 345.000, 62.295], ["M9", 345.000, 64.295], ["M9", 345.000, 66.295], ["M9", 345.000, 68.295],
-  ["M9", 345.000, 70.295], ["M9", 345.000, 104.295], ["M9", 345.000, 106.295], ["M9", 345.000, 108.295],
-  ["M9", 345.000, 110.295], ["M9", 345.000, 112.295], ["M9", 345.000, 114.295], ["M9", 345.000, 116.295],
-  ["M9", 345.000, 118.295], ["M9", 345.000, 120.295], ["M9", 385.000, 4.295], ["M9", 385.000, 6.295],
-  ["M9", 385.000, 8.295], ["M9", 385.000, 10.295], ["M9", 385.000, 12.295], ["M9", 385.000, 14.295],
-  ["M9", 385.000, 16.295], ["M9", 385.000, 18.295], ["M9", 385.000, 20.295], ["M9", 385.000, 54.295],
-  ["M9", 385.000, 56.295], ["M9", 385.000, 58.295], ["M9", 385.000, 60.295], ["M9", 385.000, 62.295],
-  ["M9", 385.000, 64.295], ["M9", 385.000, 66.295], ["M9", 385.000, 68.295], ["M9", 385.000, 70.295],
-  ["M9", 385.000, 104.295], ["M9", 385.000, 106.295], ["M9", 385.000, 108.295], ["M9", 385.000, 110.295],
-  ["M9", 385.000, 112.295], ["M9", 385.000, 114.295], ["M9", 385.000, 116.295], ["M9", 385.000, 118.295],
-  ["M9", 385.000, 120.295], ["M9", 395.000, 4.295], ["M9", 395.000, 6.295], ["M9", 395.000, 8.295],
-  ["M9", 395.000, 10.295], ["M9", 395.000, 12.295], ["M9", 395.000, 14.295], ["M9", 395.000, 16.295],
-  ["M9", 395.000, 18.295], ["M9", 395.000, 20.295], ["M9", 395.000, 54.295], ["M9", 395.000, 56.295],
-  ["M9", 395.000, 58.295], ["M9", 395.000, 60.295], ["M9", 395.000, 62.295], ["M9", 395.000, 64.295],
-  ["M9", 395.000, 66.295], ["M9", 395.000, 68.295], ["M9", 395.000, 70.295], ["M9", 395.000, 104.295],
-  ["M9", 395.000, 106.295], ["M9", 395.000, 108.295], ["M9", 395.000, 110.295], ["M9", 395.000, 112.295],
-  ["M9", 395.000, 114.295], ["M9", 395.000, 116.295], ["M9", 395.000, 118.295], ["M9", 395.000, 120.295],
+  ["M9", 35.000, 3.215], ["M9", 35.000, 5.215], ["M9", 35.000, 7.215], ["M9", 35.000, 9.215],
+  ["M9", 35.000, 11.215], ["M9", 35.000, 13.215], ["M9", 35.000, 15.215], ["M9", 35.000, 17.215],
+  ["M9", 35.000, 19.215], ["M9", 35.000, 53.215], ["M9", 35.000, 55.215], ["M9", 35.000, 57.215],
+  ["M9", 35.000, 59.215], ["M9", 35.000, 61.215], ["M9", 35.000, 63.215], ["M9", 35.000, 65.215],
+  ["M9", 35.000, 67.215], ["M9", 35.000, 69.215], ["M9", 35.000, 103.215], ["M9", 35.000, 105.215],
+  ["M9", 35.000, 107.215], ["M9", 35.000, 109.215], ["M9", 35.000, 111.215], ["M9", 35.000, 113.215],
+  ["M9", 35.000, 115.215], ["M9", 35.000, 117.215], ["M9", 35.000, 119.215], ["M9", 45.000, 3.215],
+  ["M9", 45.000, 5.215], ["M9", 45.000, 7.215], ["M9", 45.000, 9.215], ["M9", 45.000, 11.215],
+  ["M9", 45.000, 13.215], ["M9", 45.000, 15.215], ["M9", 45.000, 17.215], ["M9", 45.000, 19.215],
+  ["M9", 45.000, 53.215], ["M9", 45.000, 55.215], ["M9", 45.000, 57.215], ["M9", 45.000, 59.215],
+  ["M9", 45.000, 61.215], ["M9", 45.000, 63.215], ["M9", 45.000, 65.215], ["M9", 45.000, 67.215],
+  ["M9", 45.000, 69.215], ["M9", 45.000, 103.215], ["M9", 45.000, 105.215], ["M9", 45.000, 107.215],
+  ["M9", 45.000, 109.215], ["M9", 45.000, 111.215], ["M9", 45.000, 113.215], ["M9", 45.000, 115.215],
+  ["M9", 45.000, 117.215], ["M9", 45.000, 119.215], ["M9", 85.000, 3.215], ["M9", 85.000, 5.215],
+  ["M9", 85.000, 7.215], ["M9", 85.000, 9.215], ["M9", 85.000, 11.215], ["M9", 85.000, 13.215],
+  ["M9", 85.000, 15.215], ["M9", 85.000, 17.215], ["M9", 85.000, 19.215], ["M9", 85.000, 53.215],
+  ["M9", 85.000, 55.215], ["M9", 85.000, 57.215], ["M9", 85.000, 59.215], ["M9", 85.000, 61.215],
+  ["M9", 85.000, 63.215], ["M9", 85.000, 65.215], ["M9", 85.000, 67.215], ["M9", 85.000, 69.215],
+  ["M9", 85.000, 103.215], ["M9", 85.000, 105.215], ["M9", 85.000, 107.215], ["M9", 85.000, 109.215],
+  ["M9", 85.000, 111.215], ["M9", 85.000, 113.215], ["M9", 85.000, 115.215], ["M9", 85.000, 117.215],
+  ["M9", 85.000, 119.215], ["M9", 95.000, 3.215], ["M9", 95.000, 5.215], ["M9", 95.000, 7.215],
+  ["M9", 95.000, 9.215], ["M9", 95.000, 11.215], ["M9", 95.000, 13.215], ["M9", 95.000, 15.215],
+  ["M9", 95.000, 17.215], ["M9", 95.000, 19.215], ["M9", 95.000, 53.215], ["M9", 95.000, 55.215],
+  ["M9", 95.000, 57.215], ["M9", 95.000, 59.215], ["M9", 95.000, 61.215], ["M9", 95.000, 63.215],
+  ["M9", 95.000, 65.215], ["M9", 95.000, 67.215], ["M9", 95.000, 69.215], ["M9", 95.000, 103.215],
+  ["M9", 95.000, 105.215], ["M9", 95.000, 107.215], ["M9", 95.000, 109.215], ["M9", 95.000, 111.215],
+  ["M9", 95.000, 113.215], ["M9", 95.000, 115.215], ["M9", 95.000, 117.215], ["M9", 95.000, 119.215],
+  ["M9", 135.000, 3.215], ["M9", 135.000, 5.215], ["M9", 135.000, 7.215], ["M9", 135.000, 9.215],
+  ["M9", 135.000, 11.215], ["M9", 135.000, 13.215], ["M9", 135.000, 15.215], ["M9", 135.000, 17.215],
+  ["M9", 135.000, 19.215], ["M9", 135.000, 53.215], ["M9", 135.000, 55.215], ["M9", 135.000, 57.215],
+  ["M9", 135.000, 59.215], ["M9", 135.000, 61.215], ["M9", 135.000, 63.215], ["M9", 135.000, 65.215],
+  ["M9", 135.000, 67.215], ["M9", 135.000, 69.215], ["M9", 135.000, 103.215], ["M9", 135.000, 105.215],
+  ["M9", 135.000, 107.215], ["M9", 135.000, 109.215], ["M9", 135.000, 111.215], ["M9", 135.000, 113.215],
+  ["M9", 135.000, 115.215], ["M9", 135.000, 117.215], ["M9", 135.000, 119.215], ["M9", 145.000, 3.215],
+  ["M9", 145.000, 5.215], ["M9", 145.000, 7.215], ["M9", 145.000, 9.215], ["M9", 145.000, 11.215],
+  ["M9", 145.000, 13.215], ["M9", 145.000, 15.215], ["M9", 145.000, 17.215], ["M9", 145.000, 19.215],
+  ["M9", 145.000, 53.215], ["M9", 145.000, 55.215], ["M9", 145.000, 57.215], ["M9", 145.000, 59.215],
+  ["M9", 145.000, 61.215], ["M9", 145.000, 63.215], ["M9", 145.000, 65.215], ["M9", 145.000, 67.215],
+  ["M9", 145.000, 69.215], ["M9", 145.000, 103.215], ["M9", 145.000, 105.215], ["M9", 145.000, 107.215],
+  ["M9", 145.000, 109.215], ["M9", 145.000, 111.215], ["M9", 145.000, 113.215], ["M9", 145.000, 115.215],
+  ["M9", 145.000, 117.215], ["M9", 145.000, 119.215], ["M9", 185.000, 3.215], ["M9", 185.000, 5.215],
+  ["M9", 185.000, 7.215], ["M9", 185.000, 9.215], ["M9", 185.000, 11.215], ["M9", 185.000, 13.215],
+  ["M9", 185.000, 15.215], ["M9", 185.000, 17.215], ["M9", 185.000, 19.215], ["M9", 185.000, 53.215],
+  ["M9", 185.000, 55.215], ["M9", 185.000, 57.215], ["M9", 185.000, 59.215], ["M9", 185.000, 61.215],
+  ["M9", 185.000, 63.215], ["M9", 185.000, 65.215], ["M9", 185.000, 67.215], ["M9", 185.000, 69.215],
+  ["M9", 185.000, 103.215], ["M9", 185.000, 105.215], ["M9", 185.000, 107.215], ["M9", 185.000, 109.215],
+  ["M9", 185.000, 111.215], ["M9", 185.000, 113.215], ["M9", 185.000, 115.215], ["M9", 185.000, 117.215],
+  ["M9", 185.000, 119.215], ["M9", 195.000, 3.215], ["M9", 195.000, 5.215], ["M9", 195.000, 7.215],
+  ["M9", 195.000, 9.215], ["M9", 195.000, 11.215], ["M9", 195.000, 13.215], ["M9", 195.000, 15.215],
+  ["M9", 195.000, 17.215], ["M9", 195.000, 19.215], ["M9", 195.000, 53.215], ["M9", 195.000, 55.215],
+  ["M9", 195.000, 57.215], ["M9", 195.000, 59.215], ["M9", 195.000, 61.215], ["M9", 195.000, 63.215],
+  ["M9", 195.000, 65.215], ["M9", 195.000, 67.215], ["M9", 195.000, 69.215], ["M9", 195.000, 103.215],
+  ["M9", 195.000, 105.215], ["M9", 195.000, 107.215], ["M9", 195.000, 109.215], ["M9", 195.000, 111.215],
+  ["M9", 195.000, 113.215], ["M9", 195.000, 115.215], ["M9", 195.000, 117.215], ["M9", 195.000, 119.215],
+  ["M9", 235.000, 3.215], ["M9", 235.000, 5.215], ["M9", 235.000, 7.215], ["M9", 235.000, 9.215],
+  ["M9", 235.000, 11.215], ["M9", 235.000, 13.215], ["M9", 235.000, 15.215], ["M9", 235.000, 17.215],
+  ["M9", 235.000, 19.215], ["M9", 235.000, 53.215], ["M9", 235.000, 55.215], ["M9", 235.000, 57.215],
+  ["M9", 235.000, 59.215], ["M9", 235.000, 61.215], ["M9", 235.000, 63.215], ["M9", 235.000, 65.215],
+  ["M9", 235.000, 67.215], ["M9", 235.000, 69.215], ["M9", 235.000, 103.215], ["M9", 235.000, 105.215],
+  ["M9", 235.000, 107.215], ["M9", 235.000, 109.215], ["M9", 235.000, 111.215], ["M9", 235.000, 113.215],
+  ["M9", 235.000, 115.215], ["M9", 235.000, 117.215], ["M9", 235.000, 119.215], ["M9", 245.000, 3.215],
+  ["M9", 245.000, 5.215], ["M9", 245.000, 7.215], ["M9", 245.000, 9.215], ["M9", 245.000, 11.215],
+  ["M9", 245.000, 13.215], ["M9", 245.000, 15.215], ["M9", 245.000, 17.215], ["M9", 245.000, 19.215],
+  ["M9", 245.000, 53.215], ["M9", 245.000, 55.215], ["M9", 245.000, 57.215], ["M9", 245.000, 59.215],
+  ["M9", 245.000, 61.215], ["M9", 245.000, 63.215], ["M9", 245.000, 65.215], ["M9", 245.000, 67.215],
+  ["M9", 245.000, 69.215], ["M9", 245.000, 103.215], ["M9", 245.000, 105.215], ["M9", 245.000, 107.215],
+  ["M9", 245.000, 109.215], ["M9", 245.000, 111.215], ["M9", 245.000, 113.215], ["M9", 245.000, 115.215],
+  ["M9", 245.000, 117.215], ["M9", 245.000, 119.215], ["M9", 285.000, 3.215], ["M9", 285.000, 5.215],
+  ["M9", 285.000, 7.215], ["M9", 285.000, 9.215], ["M9", 285.000, 11.215], ["M9", 285.000, 13.215],
+  ["M9", 285.000, 15.215], ["M9", 285.000, 17.215], ["M9", 285.000, 19.215], ["M9", 285.000, 53.215],
+  ["M9", 285.000, 55.215], ["M9", 285.000, 57.215], ["M9", 285.000, 59.215], ["M9", 285.000, 61.215],
+  ["M9", 285.000, 63.215], ["M9", 285.000, 65.215], ["M9", 285.000, 67.215], ["M9", 285.000, 69.215],
+  ["M9", 285.000, 103.215], ["M9", 285.000, 105.215], ["M9", 285.000, 107.215], ["M9", 285.000, 109.215],
+  ["M9", 285.000, 111.215], ["M9", 285.000, 113.215], ["M9", 285.000, 115.215], ["M9", 285.000, 117.215],
+  ["M9", 285.000, 119.215], ["M9", 295.000, 3.215], ["M9", 295.000, 5.215], ["M9", 295.000, 7.215],
+  ["M9", 295.000, 9.215], ["M9", 295.000, 11.215], ["M9", 295.000, 13.215], ["M9", 295.000, 15.215],
+  ["M9", 295.000, 17.215], ["M9", 295.000, 19.215], ["M9", 295.000, 53.215], ["M9", 295.000, 55.215],
+  ["M9", 295.000, 57.215], ["M9", 295.000, 59.215], ["M9", 295.000, 61.215], ["M9", 295.000, 63.215],
+  ["M9", 295.000, 65.215], ["M9", 295.000, 67.215], ["M9", 295.000, 69.215], ["M9", 295.000, 103.215],
+  ["M9", 295.000, 105.215], ["M9", 295.000, 107.215], ["M9", 295.000, 109.215], ["M9", 295.000, 111.215],
+  ["M9", 295.000, 113.215], ["M9", 295.000, 115.215], ["M9", 295.000, 117.215], ["M9", 295.000, 119.215],
+  ["M9", 335.000, 3.215], ["M9", 335.000, 5.215], ["M9", 335.000, 7.215], ["M9", 335.000, 9.215],
+  ["M9", 335.000, 11.215], ["M9", 335.000, 13.215], ["M9", 335.000, 15.215], ["M9", 335.000, 17.215],
+  ["M9", 335.000, 19.215], ["M9", 335.000, 53.215], ["M9", 335.000, 55.215], ["M9", 335.000, 57.215],
+  ["M9", 335.000, 59.215], ["M9", 335.000, 61.215], ["M9", 335.000, 63.215], ["M9", 335.000, 65.215],
+  ["M9", 335.000, 67.215], ["M9", 335.000, 69.215], ["M9", 335.000, 103.215], ["M9", 335.000, 105.215],
+  ["M9", 335.000, 107.215], ["M9", 335.000, 109.215], ["M9", 335.000, 111.215], ["M9", 335.000, 113.215],
+  ["M9", 335.000, 115.215], ["M9", 335.000, 117.215], ["M9", 335.000, 119.215], ["M9", 345.000, 3.215],
+  ["M9", 345.000, 5.215], ["M9", 345.000, 7.215], ["M9", 345.000, 9.215], ["M9", 345.000, 11.215],
+  ["M9", 345.000, 13.215], ["M9", 345.000, 15.215], ["M9", 345.000, 17.215], ["M9", 345.000, 19.215],
+  ["M9", 345.000, 53.215], ["M9", 345.000, 55.215], ["M9", 345.000, 57.215], ["M9", 345.000, 59.215],
+  ["M9", 345.000, 61.215], ["M9", 345.000, 63.215], ["M9", 345.000, 65.215], ["M9", 345.000, 67.215],
+  ["M9", 345.000, 69.215], ["M9", 345.000, 103.215], ["M9", 345.000, 105.215], ["M9", 345.000, 107.215],
+  ["M9", 345.000, 109.215], ["M9", 345.000, 111.215], ["M9", 345.000, 113.215], ["M9", 345.000, 115.215],
+  ["M9", 345.000, 117.215], ["M9", 345.000, 119.215], ["M9", 385.000, 3.215], ["M9", 385.000, 5.215],
+  ["M9", 385.000, 7.215], ["M9", 385.000, 9.215], ["M9", 385.000, 11.215], ["M9", 385.000, 13.215],
+  ["M9", 385.000, 15.215], ["M9", 385.000, 17.215], ["M9", 385.000, 19.215], ["M9", 385.000, 53.215],
+  ["M9", 385.000, 55.215], ["M9", 385.000, 57.215], ["M9", 385.000, 59.215], ["M9", 385.000, 61.215],
+  ["M9", 385.000, 63.215], ["M9", 385.000, 65.215], ["M9", 385.000, 67.215], ["M9", 385.000, 69.215],
+  ["M9", 385.000, 103.215], ["M9", 385.000, 105.215], ["M9", 385.000, 107.215], ["M9", 385.000, 109.215],
+  ["M9", 385.000, 111.215], ["M9", 385.000, 113.215], ["M9", 385.000, 115.215], ["M9", 385.000, 117.215],
+  ["M9", 385.000, 119.215], ["M9", 395.000, 3.215], ["M9", 395.000, 5.215], ["M9", 395.000, 7.215],
+  ["M9", 395.000, 9.215], ["M9", 395.000, 11.215], ["M9", 395.000, 13.215], ["M9", 395.000, 15.215],
+  ["M9", 395.000, 17.215], ["M9", 395.000, 19.215], ["M9", 395.000, 53.215], ["M9", 395.000, 55.215],
+  ["M9", 395.000, 57.215], ["M9", 395.000, 59.215], ["M9", 395.000, 61.215], ["M9", 395.000, 63.215],
+  ["M9", 395.000, 65.215], ["M9", 395.000, 67.215], ["M9", 395.000, 69.215], ["M9", 395.000, 103.215],
+  ["M9", 395.000, 105.215], ["M9", 395.000, 107.215], ["M9", 395.000, 109.215], ["M9", 395.000, 111.215],
+  ["M9", 395.000, 113.215], ["M9", 395.000, 115.215], ["M9", 395.000, 117.215], ["M9", 395.000, 119.215],
 ]
 
 [[crossing]]
@@ -305,11 +305,16 @@ patch   = "tests/faults/model_check_early_from_late.patch"
 command = "make model-check-rewrite THREADS=4 CHECK_JOBS=3"
 says    = "MODEL CHECK FAIL"
 needs   = ["build/nlc_lane/final/nlc_lane.v", "build/nlc_lane/final/nlc_lane.spef",
-           "build/eco1/nlc_window/final/nlc_window.v", "build/eco1/nlc_window/final/nlc_window.spef",
-           "build/eco1/nlc_slice/final/nlc_slice.v", "build/eco1/nlc_slice/final/nlc_slice.spef",
+           "build/nlc_window/final/nlc_window.v", "build/nlc_window/final/nlc_window.spef",
+           "build/nlc_slice/final/nlc_slice.v", "build/nlc_slice/final/nlc_slice.spef",
            "build/handoff/work/func_ss/nlc_slice_func_ss_nominal.lib", "build/handoff/work/func_ss/nlc_slice_func_ss_figures.txt",
            "build/handoff/work/func_tt/nlc_slice_func_tt_nominal.lib", "build/handoff/work/func_tt/nlc_slice_func_tt_figures.txt",
            "build/handoff/work/func_ff/nlc_slice_func_ff_nominal.lib", "build/handoff/work/func_ff/nlc_slice_func_ff_figures.txt",
            "build/handoff/work/shift_ss/nlc_slice_shift_ss_nominal.lib", "build/handoff/work/shift_ss/nlc_slice_shift_ss_figures.txt",
            "build/handoff/work/shift_tt/nlc_slice_shift_tt_nominal.lib", "build/handoff/work/shift_tt/nlc_slice_shift_tt_figures.txt",
            "build/handoff/work/shift_ff/nlc_slice_shift_ff_nominal.lib", "build/handoff/work/shift_ff/nlc_slice_shift_ff_figures.txt"]
+
+[[fault]]
+name  = "warmup_tail_removed"
+patch = "tests/faults/warmup_tail_removed.patch"
+fails = "bench:run/test=unwritten,seed=12,sram_random"
