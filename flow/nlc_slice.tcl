@@ -106,6 +106,16 @@ set sram_row          {}
 # south channel's flops join the chain of the nearest channel.
 set scan_cuts         {u_lane0 u_lane1 u_lane2 u_lane3}
 
+# Each station's registers are held to its channel.
+#
+#   station  west      east
+set station_channels {
+  u_c0      u_window  u_lane0
+  u_c1      u_lane0   u_lane1
+  u_c2      u_lane1   u_lane2
+  u_c3      u_lane2   u_lane3
+}
+
 # ================================================================
 # Clock tree and repair
 # ================================================================

@@ -73,6 +73,11 @@ if {[llength $scan_cuts]} {
     while {$strip_index < $chains - 1 && [lindex $flop 1] >= [lindex $edges $strip_index]} {
       incr strip_index
     }
+    # A station flop joins the chain of its own channel, wherever the
+    # quick placement left it.
+    if {[info exists station_channels] && [regexp {^u_c(\d+)\.} [[lindex $flop 0] getName] -> channel]} {
+      set strip_index $channel
+    }
     lset strips $strip_index [concat [lindex $strips $strip_index] [list $flop]]
   }
 }
@@ -177,6 +182,29 @@ foreach inst [$block getInsts] {
 unset_case_analysis [get_ports scan_en]
 
 global_placement -timing_driven -density $place_density
+
+# A station's registers belong in the channel between the partitions
+# that they join. The timing-driven placement left one readback
+# register of c0 in c1, across a lane, where its chain and its repair
+# buffers then held it; a register outside its channel is moved to the
+# nearest point inside before repair and legalization.
+if {[info exists station_channels]} {
+  foreach {station west east} $station_channels {
+    set low  [[[$block findInst $west] getBBox] xMax]
+    set high [[[$block findInst $east] getBBox] xMin]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![string match $station.* [$inst getName]]} continue
+      lassign [$inst getLocation] x y
+      set width [[$inst getMaster] getWidth]
+      if {$x >= $low && $x + $width <= $high} continue
+      $inst setLocation [expr {min(max($x, $low), $high - $width)}] $y
+      incr moved
+      puts "station $station: [$inst getName] moved from x [ord::dbu_to_microns $x] into its channel"
+    }
+    puts "station $station: $moved cells moved into the channel between $west and $east"
+  }
+}
 
 estimate_parasitics -placement
 repair_design
