@@ -117,7 +117,11 @@ from the feedthrough, so bits that pass the lane untouched (the top 24
 window bits, the soft symbols of other lanes, the LLRs) have none.
 The readback passes one logic cell, the multiplexer that puts the lane's
 own readback on the chain. A run is the distance from one driver of the
-path to the next cell, west pin and east pin included.
+path to the next cell, west pin and east pin included. The repeater
+counts follow the repair of each layout; at the lane's 54% starting
+utilization (release 1.2) up to 4 sit on a window or parameter bit,
+against 3 and 2 at 52.6%. Four repeaters add about 80 ps at SS, within
+the 454.6 ps budget from pin to pin.
 
 .. table:: Feedthroughs of one lane
 
@@ -125,13 +129,13 @@ path to the next cell, west pin and east pin included.
    Bus       Ports              Bits   Pin    Run     Share  Port     Repeaters  Logic  Run
                                        layer  layers  (%)    buffers                    (um)
    ========  =================  =====  =====  ======  =====  =======  =========  =====  =====
-   Window    win_data           408    M6     M4 M6   60     2        0 to 3     0      88
+   Window    win_data           408    M6     M4 M6   60     2        0 to 4     0      88
    Meta      win_valid          22     M6     M4 M6   60     2        0 to 2     0      88
              win_mark win_tag
              win_frame
              win_notrain
    Soft      soft               96     M4     M4 M6   60     2        0          0      88
-   Par       par_coef           99     M4     M4 M6   60     2        1 to 2     0      88
+   Par       par_coef           99     M4     M4 M6   60     2        1 to 4     0      88
              par_scale
              par_thresh
    LLR       llr                144    M4     M4 M6   60     2        0          0      88
@@ -166,7 +170,7 @@ on hold, not on length.
    Soft      M4     1 to 8
    Par       M4     1 to 5
    LLR       M4     1 to 9
-   Readback  M4     1 to 3
+   Readback  M4     1 to 5
    ========  =====  ==========
 
 The LLR count includes the slice's output port buffers behind the output
