@@ -27,6 +27,9 @@ PARTITIONS = ("nlc_lane", "nlc_window")
 HOLD_NAME = re.compile(r"^(hold\d+|closure_hold_\d+_\d+_buf)$")
 INSERTED = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers\.")
 CLOSURE_INSERTED = re.compile(r"^closure: \d+ hold endpoints, \d+ setup endpoints below the margins; (\d+) buffers before", re.M)
+# The setup repair can take buffers out again, hold buffers among them,
+# and reports only their number.
+EVENTS = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers\.|\[INFO RSZ-0059\] Removed (\d+) buffers\.")
 STAGES = ("floorplan", "place", "cts", "route", "closure", "final")
 
 
@@ -80,8 +83,12 @@ def netlist_instances(path):
 
 
 def logged(folder):
-    """Hold buffers inserted per stage, as the repair's messages give them."""
+    """Hold buffers inserted per stage, as the repair's messages give them,
+    and the most of them that later repairs can have removed: every
+    buffer that a repair reports removed after the first hold insertion."""
     counts = {}
+    removable = 0
+    inserted = 0
     for stage in STAGES:
         path = os.path.join(folder, f"{stage}.log")
         text = read_text(path)
@@ -90,9 +97,16 @@ def logged(folder):
             if len(found) != 1:
                 raise Unreadable(f"{path}: {len(found)} summary lines of the closure's edits, not one")
             counts[stage] = int(found[0])
-        else:
-            counts[stage] = sum(int(value) for value in INSERTED.findall(text))
-    return counts
+            inserted += counts[stage]
+            continue
+        counts[stage] = 0
+        for match in EVENTS.finditer(text):
+            if match.group(1) is not None:
+                counts[stage] += int(match.group(1))
+                inserted += int(match.group(1))
+            elif inserted:
+                removable += int(match.group(2))
+    return counts, removable
 
 
 # ================================================================
@@ -181,6 +195,7 @@ def main():
 
     lines = [f"Hold buffers of the routed levels, written by scripts/hold_buffers.py from {args.build}", ""]
     failures = []
+    removed_notes = []
 
     # Counts per level
     header = f"{'Level':<12}{'DEF':>7}{'Netlist':>9}{'Log':>7}  {'Log by stage':<34}Masters"
@@ -191,7 +206,7 @@ def main():
         try:
             placed, text, scale = def_instances(os.path.join(folder, "final", f"{level}.def"))
             netlist = netlist_instances(os.path.join(folder, "final", f"{level}.v"))
-            stages = logged(folder)
+            stages, removable = logged(folder)
         except Unreadable as error:
             failures.append(f"{level}: {error}")
             lines.append(f"{level:<12}{'FAIL, input not read':>23}")
@@ -204,8 +219,12 @@ def main():
                      f"{masters_text(names.values())}")
         if set(names) != set(netlist):
             failures.append(f"{level}: {len(set(names) ^ set(netlist))} hold buffers are in only one of DEF and netlist")
-        if len(names) != total:
-            failures.append(f"{level}: {len(names)} hold buffers in the layout, the repair's log inserted {total}")
+        if len(names) > total or len(names) < total - removable:
+            failures.append(f"{level}: {len(names)} hold buffers in the layout, the repair's log inserted {total}"
+                            + (f" and removed at most {removable} buffers after" if removable else ""))
+        elif len(names) < total:
+            removed_notes.append(f"{level}: {total - len(names)} of the logged hold buffers are not in the layout; the repairs "
+                         f"removed {removable} buffers after the first hold insertion and do not name them")
         if level == "nlc_slice":
             slice_buffers = (placed, text, scale)
 
@@ -252,7 +271,10 @@ def main():
     lines.append("")
     for failure in failures:
         lines.append(f"FAIL {failure}")
-    lines.append("HOLD BUFFERS FAIL" if failures else "HOLD BUFFERS PASS: every count matches the repair's log")
+    lines += [f"note: {note}" for note in removed_notes]
+    lines.append("HOLD BUFFERS FAIL" if failures else
+                 "HOLD BUFFERS PASS: every count matches the repair's log" +
+                 (", less buffers that later repairs removed" if removed_notes else ""))
 
     table = "\n".join(lines) + "\n"
     sys.stdout.write(table)

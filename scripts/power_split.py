@@ -22,6 +22,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 # Level, sign-off configuration, final netlist below the build folder
 LEVELS = (
@@ -405,8 +406,62 @@ def report_level(level, config, rows, figure, sums, sinks, unclassified, stray_g
     return lines
 
 
+# ================================================================
+# SRAM accounting
+# ================================================================
+
+
+def stated_power(path, key):
+    """macro_mw entries of a configuration's [power] table."""
+    try:
+        with open(path, "rb") as handle:
+            table = tomllib.load(handle)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise Unreadable(f"{path}: not read ({error})")
+    stated = table.get("power", {}).get("macro_mw", {})
+    if key not in stated:
+        raise Unreadable(f"{path}: no macro_mw.{key}")
+    return stated
+
+
+def accounting(totals, limits_path, slice_path):
+    """How the SRAMs and partitions count in each level's figure."""
+    missing = [level for level, *_ in LEVELS if level not in totals]
+    if missing:
+        raise Unreadable(f"no table for {', '.join(missing)}")
+    sram_mw = stated_power(limits_path, "fakeram7_128x64")["fakeram7_128x64"]
+    partitions = stated_power(slice_path, "nlc_lane")
+    lanes = 4
+
+    lines = ["Power by level, mW at TT on the bench workload",
+             f"{'Level':<12}{'Table':>10}{'Added':>10}{'Sign-off':>10}{'Without':>10}  Added for"]
+    failures = []
+    for level in ("nlc_lane", "nlc_window"):
+        table, figure, srams, liberty = totals[level]
+        added = srams * sram_mw
+        if abs(figure - table - added) > 0.005:
+            failures.append(f"{level}: sign-off {figure:.3f} mW is not the table {table:.3f} plus {added:.3f} for {srams} SRAMs")
+        note = f"{srams} SRAMs at {sram_mw} mW over their Liberty view ({liberty:.3f} mW in the table)" if srams else "nothing"
+        lines.append(f"{level:<12}{table:>10.3f}{added:>10.3f}{figure:>10.3f}{table:>10.3f}  {note}")
+
+    table, figure, _, _ = totals["nlc_slice"]
+    stated = lanes * partitions["nlc_lane"] + partitions.get("nlc_window", 0.0)
+    if abs(figure - table - stated) > 0.005:
+        failures.append(f"nlc_slice: sign-off {figure:.3f} mW is not the top's table {table:.3f} plus {stated:.3f} stated for the partitions")
+    without = table + lanes * totals["nlc_lane"][0] + totals["nlc_window"][0]
+    lines.append(f"{'nlc_slice':<12}{table:>10.3f}{stated:>10.3f}{figure:>10.3f}{without:>10.3f}  "
+                 f"partitions at their stated power ({lanes} x {partitions['nlc_lane']} + {partitions.get('nlc_window', 0.0)})")
+    lines.append("Table: the level's own cells with the SRAMs' Liberty power. Sign-off: the power check's figure.")
+    lines.append("Without: the slice's top table plus four lane tables and the window table, with no addition.")
+    if failures:
+        raise Unreadable("; ".join(failures))
+    return lines + [""]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Power of each level by group of cells")
+    parser.add_argument("--limits", default="signoff/nlc_lane.limits.toml", help="limits that state the SRAM's added power")
+    parser.add_argument("--slice-config", default="signoff/nlc_slice.toml", help="configuration that states the partitions' power")
     parser.add_argument("--build", default="build", help="build folder with LEVEL/final")
     parser.add_argument("--runs", help="folder of the sign-off runs (default: BUILD/signoff)")
     args = parser.parse_args()
@@ -414,6 +469,7 @@ def main():
 
     output = []
     failures = []
+    totals = {}
     for level, config, netlist in LEVELS:
         try:
             result = split_level(level, config, os.path.join(args.build, netlist), runs)
@@ -422,6 +478,14 @@ def main():
             output += [f"{level}: FAIL, input not read", ""]
             continue
         output += report_level(level, config, *result) + [""]
+        rows, figure, sums = result[0], result[1], result[2]
+        srams = sums.get("SRAMs", [0, 0.0, 0.0, 0.0, 0.0])
+        totals[level] = (math.fsum(row[4] for row in rows.values()) * 1e3, figure, srams[0], srams[4] * 1e3)
+
+    try:
+        output += accounting(totals, args.limits, args.slice_config)
+    except Unreadable as error:
+        failures.append(f"accounting: {error}")
 
     for failure in failures:
         output.append(f"FAIL {failure}")
