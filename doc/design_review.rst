@@ -15,7 +15,10 @@ part in it. Each worked concrete cases through the plan step by step and
 reported only faults that could be shown with a failing case. A second
 reading of the plan against the requirements followed. Every finding was
 checked against the plan, and the plan and this specification were fixed
-before the RTL was written. Later architecture changes add rows.
+before the RTL was written. Later architecture changes add rows. The
+outline of release 1.2 (rows R17 to R23) was reviewed the same way, from
+the requirements and the changed sections 8 and 9 of the specification
+alone.
 
 2 Findings
 ==========
@@ -181,8 +184,8 @@ fix, and the test or run that shows the fix.
        78 x 112.32 um, window 30.144 x 112.32 um, slice 404.16 x 124.59 um,
        still about 3:1 with 12 um channels (specification, section 8).
      - Floorplan check in CI holds each partition's starting utilization
-       within three points of its target and every channel at 12 um or
-       less.
+       within three points of its target (half a point from release 1.2)
+       and every channel at 12 um or less.
    * - R16
      - After release 1.0, with a decision word that reaches lane 3 before
        its group's LLRs have left the slice (a decoder fault or a link
@@ -198,12 +201,92 @@ fix, and the test or run that shows the fix.
      - The warm-up ends 32 edges after the 2,048th valid group, once every
        lane has written every entry of the first 2,048 groups; the exact
        need is 27 edges, so the margin is five (specification, sections 3.7
-       and 4.5). Made as an ECO on the released window by five scan flops
-       that extend the group count, 19 gates and three hold buffers on
-       the flops' clock leaf; the lanes and the top are unchanged.
+       and 4.5). Made as an ECO on the released window in release 1.1, by
+       five scan flops that extend the group count, 19 gates and three
+       hold buffers on the flops' clock leaf, and held in the RTL from
+       release 1.2, which lays every level out again.
      - A directed testbench case sends decision words that read unwritten
        entries from each lane at every readback edge from the end of the
        old warm-up to 31 edges after it, over several resets, and checks
        against the model that none is trained on and that the first lawful
        readback trains. It fails on the release 1.0 RTL and passes on the
        ECO; a planted fault that restores the old warm-up is caught.
+   * - R17
+     - The limits give the partition's own grid 0.5% and the slice's grid
+       2.0%, which add up to the whole 2.5%. The drop along the M6 pins
+       between the top's M7 vias comes on top with no share: with a
+       5.4 um stub, a 10.26 um band and the lane's peak density raised 2%
+       by the lower column, it could reach about 0.5%, so both runs could
+       pass while a cell sees 3.0%.
+     - medium
+     - The split stays as the limits set it. The three drops are summed
+       and held to 2.5% for every cell (specification, section 9), and the
+       pin drop is bounded from the routed slice, so a sum over 2.5% fails
+       whatever each run allows.
+     - IR sum check in make signoff (release-1.2 record).
+   * - R18
+     - The bound on the drop along the pins (specification, section 9.1)
+       held the stubs of the earlier outline. The lanes move 0.432 um east
+       against the top's 5.4 um M7 pitch: u_lane1's east stub grows from
+       4.26 to about 4.69 um and u_lane2's west stub to about 4.91 um,
+       about 0.38% against 0.279%; the window's east stub (2.89 um) then
+       exceeds its 5.4 um stretch.
+     - medium
+     - The table of section 9.1 is computed again from the routed slice
+       of release 1.2. No strap is added in the channels while the sum of
+       R17 holds.
+     - IR sum check, which computes the bound from the routed slice.
+   * - R19
+     - The window's width rests on one layout at 30.720 um, whose rows
+       ended 48 nm short of the east edge and which left 203 violations;
+       widths that leave 0 or 6 nm (30.672 and 30.624 um) were not tried,
+       and the text did not say that the 30.576 um window routes.
+     - medium
+     - The window at 30.576 um was routed with no violation before the
+       outline was kept, and the specification, section 8.2, says so and
+       that the cause at 48 nm was not isolated further.
+     - Routing check of the window's sign-off run; router violation count
+       of the routing stage.
+   * - R20
+     - Errors in the derivation: the slice's width summed three channels
+       and the east strip (392.592 um, not 404.592 um); the site was
+       given as 0.216 um (ASAP7's is 0.054 um, and 566 sites make the
+       window's 30.564 um rows); 11.712 um was called the highest multiple
+       of 192 nm in the south channel (11.904 um is higher); about 1,400
+       free M6 tracks were claimed where the straps leave 1,328 to 1,368.
+     - low
+     - Corrected in section 8: four channels and the east strip, 0.054 um
+       sites, the rounding that the slice's floorplan applies, about 1,350
+       free tracks (3.1 a bit).
+     - Floorplan check, which reads outline, rows, columns and channels
+       from the placed databases.
+   * - R21
+     - The lane's M4 bands end 3.4 um below the SRAM row (5.56 um before),
+       2.32 um below the keep-out, and about 92 window bits of the M6 band
+       run beside the SRAM row, so congestion at the SRAMs' south edge and
+       access channels rises at the higher density.
+     - low
+     - No blockage added: the lane routed with no violation and no
+       congested cell after repair at this outline.
+     - Routing check of the lane's sign-off run; congestion and violation
+       counts of the routing stage.
+   * - R22
+     - The keep-outs beside the SRAMs were given as about 1 um, and they
+       count as free rows in the starting utilization, so the rows outside
+       them start at 54.7%, not 53.8%.
+     - low
+     - Section 8.1 gives the keep-outs exactly (1.080 um south, 1.026 or
+       1.046 um on the sides) and says how they count; the definition of
+       starting utilization is the requirements' and stays.
+     - Floorplan check, which reports each SRAM's keep-outs.
+   * - R23
+     - Cases that hold: room for the hold buffers of the SRAM inputs in
+       the access channels (about 150 and 98 um2 free); 399 rows and the
+       48 nm rule (398 rows would give 54.00% but move the SRAM pins off
+       the M4 tracks); outline limits (lane 8,592.48 of 8,640 um2, window
+       3,368.25 of 3,386, slice 49,534 of 50,355); channels of 12 um; no
+       north or south pins; partition origins on the M4, M5 and M6 tracks;
+       the clock tree's plan, which the change does not move.
+     - none
+     - None.
+     - Floorplan check; clock insertion and skew of flat timing.
