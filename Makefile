@@ -217,6 +217,14 @@ $(BUILD)/%/place.png: $(BUILD)/%/3_place.odb flow/picture.py
 picture-%: $(BUILD)/%/place.png
 	@true
 
+# The routed level's picture, which doc/img/LEVEL_final.png copies
+$(BUILD)/%/final.png: $(BUILD)/%/6_final.odb flow/picture.py
+	PICTURE_LEF="$(PICTURE_LEF_$*)" QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -rd defpath=$(BUILD)/$*/final/$*.def -rd out=$@ -r flow/picture.py
+
+picture-final-%: $(BUILD)/%/final.png
+	@true
+
 # ================================================================
 # Early sign-off
 # ================================================================
