@@ -62,7 +62,8 @@
       "+test=cancel +seed=8",
       "+test=warmup +seed=9",
       "+test=gradient +seed=10",
-      "+test=inflight +seed=11"
+      "+test=inflight +seed=11",
+      "+test=unwritten +seed=12 +sram_random"
     ],
     "instance": "dut.u_window"
   },
