@@ -60,6 +60,16 @@ placed cells with taps and the tree excluded; area is standard-cell area.
    rel-1.1c   nlc_slice   sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
    rel-1.1c   s. ECO 1    sign-off     +65.5    0.0      +9.8    n/a         0      17,010    2,435.0
    rel-1.1c   s. ECO 1    flat timing  +28.2    0.0      +8.7    n/a         n/a    n/a       n/a
+   outl-54    nlc_lane    closure      +33.2    0.0      +10.1   0           0      32,737    4,420.6
+   outl-54    nlc_window  closure      +39.9    0.0      +10.0   0           0      14,814    2,213.2
+   outl-54    nlc_slice   closure      +59.6    0.0      +10.2   0           0      15,075    2,271.6
+   rel-1.2a   nlc_lane    sign-off     +41.1    0.0      +9.6    n/a         0      32,737    4,420.6
+   rel-1.2a   nlc_window  sign-off     +44.4    0.0      +9.6    n/a         0      14,814    2,213.2
+   rel-1.2a   nlc_slice   sign-off     +60.7    0.0      +9.4    n/a         0      15,075    2,271.6
+   rel-1.2    nlc_lane    sign-off     +41.1    0.0      +9.6    n/a         0      32,737    4,420.6
+   rel-1.2    nlc_window  sign-off     +44.4    0.0      +9.6    n/a         0      14,814    2,213.2
+   rel-1.2    nlc_slice   sign-off     +60.7    0.0      +9.4    n/a         0      15,075    2,271.6
+   rel-1.2    nlc_slice   flat timing  +33.2    0.0      +10.0   n/a         n/a    n/a       n/a
    =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
@@ -95,11 +105,21 @@ commit 4fbb308, which holds that stage and those buffers, from an empty
 build folder, followed by the release runs of all five configurations
 on the same build.
 
+outl-54 (record outline-54.rst) lays every level out on the outline at
+the lane's 54% with the closure stage; its figures are the closure
+stage's own after its edits, on the last layout of the run. rel-1.2a is
+the first attempt of run release-1.2 on commit a07514c, whose slice
+failed the fault check on one fault (release-1.2.rst); rel-1.2 is the
+clean run of make signoff on commit 57b2c72 and the release runs on its
+build.
+
 runs/signoff.csv is written by ``signoff run LEVEL --record``. It holds
 the figures of run signoff-3 for the levels of release 1.0; run release-1
 wrote it again unchanged, and its release runs passed the sign-off
 command's record check against it. Run release-1.1 added the rows of the
 two ECO configurations, and run release-1.1b wrote the whole file again
 unchanged. Run release-1.1c changed the four rows of nlc_window_eco1
-that the hold buffers move (cell area, hold slack, power, wire length). runs/excerpts/ holds the check lines of each whole sign-off
+that the hold buffers move (cell area, hold slack, power, wire length).
+Run release-1.2 wrote the rows of the three levels again for the new
+layouts, and the rows of the ECO configurations were taken out. runs/excerpts/ holds the check lines of each whole sign-off
 run.
