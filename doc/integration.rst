@@ -10,10 +10,10 @@ Plainview-NLC slice: integration
 1 Placement in the DSP
 ======================
 
-The slice is a hard block of 404.16 um by 124.59 um. It is placed with its
+The slice is a hard block of 404.592 um by 122.430 um. It is placed with its
 long side east to west, with the stage that sends the soft symbols on the
 west and the decoder on the east. The north and south edges carry no pins,
-so 32 slices stack north to south without channels, 3,986.88 um in all.
+so 32 slices stack north to south without channels, 3,917.76 um in all.
 Every slice is placed in the same orientation, the one that the layout
 was signed off in, and is never mirrored east to west.
 
@@ -40,9 +40,9 @@ The chip routes nothing over the slice.
 =============
 
 Every signal pin is an M4 shape of 0.084 um by 0.024 um at the die edge,
-centred at x = 0.042 um on the west edge and x = 404.118 um on the east
-edge. The table gives the pin centres from the routed layout of commit
-91dcbdf, as y above the south edge. Within a bus, y rises with the bit
+centred at x = 0.042 um on the west edge and x = 404.550 um on the east
+edge. The table gives the pin centres from the routed layout of run
+release-1.2, as y above the south edge. Within a bus, y rises with the bit
 index. The spacing follows the tracks that the pins face or share, so it
 is not uniform.
 
@@ -86,22 +86,23 @@ Every port budget of section 5 counts from the mean clock arrival at the
 slice's flops and SRAMs. The registers of the neighbouring blocks that
 face the slice's ports must therefore be clocked at that mean arrival, at
 every corner, for the budgets to hold as written. Any difference comes out
-of the budgets. The table gives the insertion measured on the routed slice,
-flat across both levels, in run flat-2.
+of the budgets. The table gives the insertion measured on the routed slice
+of run release-1.2, flat across both levels.
 
-.. table:: Clock insertion from the clk pin, run flat-2
+.. table:: Clock insertion from the clk pin, run release-1.2
 
    ======  ============  =========  ===========  =========  =====
    Corner  Earliest ps   Mean ps    Latest ps    Skew ps    Sinks
    ======  ============  =========  ===========  =========  =====
-   SS      514.0         532.2      555.9        41.9       19,172
-   TT      380.7         397.1      417.2        36.5       19,172
-   FF      304.3         319.4      337.5        33.2       19,172
+   SS      524.8         535.8      558.2        33.4       19,177
+   TT      387.0         399.9      419.3        32.2       19,177
+   FF      307.0         321.4      340.9        33.9       19,177
    ======  ============  =========  ===========  =========  =====
 
-The mean at SS lies 32 ps above the planned 500 ps, and the neighbours are
-matched to the measured mean rather than to the plan. The latest sink at
-every corner is a clock pin of a lane SRAM.
+The mean at SS lies 36 ps above the planned 500 ps, and the neighbours are
+matched to the measured mean rather than to the plan. The latest sink is
+the clock pin of an SRAM in lane 3 at SS, and a flop of the window's LMS
+engine at TT and FF.
 
 4 Reset
 =======
@@ -187,7 +188,8 @@ only after its group's LLRs have left the slice (specification, section
 The slice runs from one supply, VDD at 0.7 V nominal, and ground VSS. Timing
 is closed with the cells at 0.63 V (SS) and 0.77 V (FF). Both rails enter on
 the slice's M9 straps, which run north to south, 1.8 um wide every 10 um,
-with VSS centred at x = 5.0 + 10k um and VDD at x = 8.4 + 10k um. M8 straps of
+with VSS centred at x = 5.0 + 10k um and VDD at x = 8.4 + 10k um for k = 0
+to 39 (layout of run release-1.2). M8 straps of
 the same width and pitch run east to west below them, and M7 straps every
 5.4 um carry the supply down to the partitions' M6 pins.
 
@@ -197,14 +199,14 @@ bumps of one slice as below, with the columns centred on the die and only
 bumps whose pad lies wholly inside the die. Each bump feeds the M9 straps
 of its rail under its pad at points 2 um apart.
 
-.. table:: Bumps in the IR analysis, run signoff-2
+.. table:: Bumps in the IR analysis, run release-1.2
 
-   ====  =======  =========================  ====  =======================  ======
-   Rail  Columns  Column x (um)              Rows  Row y (um)               Points
-   ====  =======  =========================  ====  =======================  ======
-   VDD   8        14.58 to 364.58, every 50  2     37.295, 87.295           288
-   VSS   8        39.58 to 389.58, every 50  3     12.295, 62.295, 112.295  432
-   ====  =======  =========================  ====  =======================  ======
+   ====  =======  ===========================  ====  =======================  ======
+   Rail  Columns  Column x (um)                Rows  Row y (um)               Points
+   ====  =======  ===========================  ====  =======================  ======
+   VDD   8        14.796 to 364.796, every 50  2     36.215, 86.215           288
+   VSS   8        39.796 to 389.796, every 50  3     11.215, 61.215, 111.215  432
+   ====  =======  ===========================  ====  =======================  ======
 
 The pad is taken as 16 um across, since the chip's bump plan is not given.
 A smaller pad feeds fewer points and gives more drop.
@@ -218,13 +220,13 @@ sign-off at TT on the bench workload, and the current follows from it at
    =================================  ==========  ================
    Quantity                           Value       Source
    =================================  ==========  ================
-   Power at TT, bench workload        162.0 mW    run signoff-2
-   VDD current at 0.7 V               231 mA      run signoff-2
-   Mean current per VDD bump          14.5 mA     run signoff-2
-   Mean current per VSS bump          9.6 mA      run signoff-2
-   Static drop, slice (VDD)           0.957%      run release-1
-   Static drop, worst partition       0.306%      run signoff-2
-   Static drop, sum (limit 2.5%)      1.542%      run release-1
+   Power at TT, bench workload        160.3 mW    run release-1.2
+   VDD current at 0.7 V               229 mA      run release-1.2
+   Mean current per VDD bump          14.3 mA     run release-1.2
+   Mean current per VSS bump          9.5 mA      run release-1.2
+   Static drop, slice (VDD)           1.011%      run release-1.2
+   Static drop, worst partition       0.291%      run release-1.2
+   Static drop, sum (limit 2.5%)      1.588%      run release-1.2
    =================================  ==========  ================
 
 32 slices draw 32 times the power and current. The drop is counted from
@@ -236,7 +238,7 @@ package is the chip's and comes on top of it.
 
 Slices abut north to south with no gap, and neither edge needs a keep-out
 in the neighbour. The shapes near the edges are given below, from the
-routed layout of commit 91dcbdf. At a shared edge they are of one net or
+routed layout of run release-1.2. At a shared edge they are of one net or
 stand apart.
 
 .. table:: Shapes at the north and south edges
@@ -247,16 +249,27 @@ stand apart.
    M1, M2    VSS rails along both edges, 0.261 um inside the south edge and
              0.111 um inside the north edge (rail edges), so two abutted
              slices' rails face each other 0.372 um apart
-   M2 to M7  signal wires stay about 0.57 um inside the south edge and
-             1.84 um inside the north edge
-   M5        supply straps of the channels reach both edges, and those at
-             the north edge meet the same-net straps of the next slice
-   M6        the outermost supply straps lie 2.82 um inside the south edge
-             and 2.29 um inside the north edge
-   M7, M9    supply straps reach both edges at the same x on both, so the
-             straps of abutted slices join, VDD to VDD and VSS to VSS
-   M8        the outermost straps lie 4.37 um inside the south edge and
-             5.02 um inside the north edge
+   M2 to M7  signal wires stay 0.571 um or more inside the south edge and
+             1.781 um or more inside the north edge
+   M5        41 supply straps reach both edges at the same x and meet the
+             same-net straps of the next slice: eight in each of the
+             channels c0 to c3 and the east strip, and one VSS strap in the
+             west margin. The short straps of the south channel under the
+             partitions reach the south edge only, and the partitions' own
+             straps end at their north edges, 0.558 um inside the slice's.
+   M6        the outermost supply straps lie 2.826 um inside the south edge
+             and 0.132 um inside the north edge. The north ones are VDD, in
+             the channels, the east strip and the west margin, and stand
+             1.540 um from the nearest M6 shape of the next slice.
+   M7        150 of the 152 supply straps reach both edges at the same x, so
+             the straps of abutted slices join, VDD to VDD and VSS to VSS.
+             The two straps of the west margin start 8.226 um above the
+             south edge and end 0.132 um (VDD) and 0.516 um (VSS) inside
+             the north edge.
+   M8        the outermost straps lie 4.370 um inside the south edge and
+             2.860 um inside the north edge
+   M9        all 80 supply straps reach both edges at the same x and join
+             those of the abutted slices
    ========  ==================================================================
 
 The joined M7 and M9 straps tie the grids of all 32 slices together, and
@@ -283,8 +296,8 @@ The ASAP7 scan flop (SDFH) has only an inverted output, so the data is
 inverted at each flop, and inverters on a chain invert it again. Whether
 ``scan_out[k]`` carries ``scan_in[k]`` true or inverted after the chain's
 length in shifts follows from the number of inversions, given per chain
-below. The table comes from the scan-shift run on the layout of commit
-91dcbdf.
+below. The table comes from the scan shift check on the routed netlists
+of run release-1.2, which passed on all 45 chains.
 
 .. table:: Scan chains of the slice
 
@@ -295,15 +308,16 @@ below. The table comes from the scan-shift run on the layout of commit
    8 to 15           u_lane1                     8       371              inverted
    16 to 23          u_lane2                     8       371              inverted
    24 to 31          u_lane3                     8       371              inverted
-   32 to 39          u_window                    8       395              inverted
-   40                station c0, south channel   1       898              true
-   41                station c1, south channel   1       889              inverted
-   42                station c2, south channel   1       925              inverted
+   32 to 38          u_window                    7       396              true
+   39                u_window                    1       393              inverted
+   40                station c0, south channel   1       897              inverted
+   41                station c1, south channel   1       891              inverted
+   42                station c2, south channel   1       924              true
    43                station c3, south channel   1       883              inverted
    44                east strip                  1       532              true
    ================  ==========================  ======  ===============  ==========
 
-The slice holds 19,159 scan flops in that run. A tester loads and compares each flop's
+The slice holds 19,164 scan flops in those netlists. A tester loads and compares each flop's
 bit with the inversions that stand ahead of it on its chain, which the
 routed netlist gives.
 
@@ -328,11 +342,12 @@ The following figures are estimates, for the reasons given.
   the typical corner only. The constraints derate its delays by 10% late and
   early, on top of the 5% on-chip variation of every cell and net.
 * The slice's own sign-off times the partitions through their abstract
-  timing views. Flat timing across both levels (run flat-2) finds the worst
-  setup path inside a lane, 33 ps below the figure that the views give.
+  timing views. Flat timing across both levels, on the layout of run
+  release-1.2, finds the worst setup path inside a lane, 26 ps below the
+  figure that the views give.
 * The IR drop rests on the assumed 16 um bump pad and on the bump placement
   of section 7. The chip's 50 um lattice does not repeat at the slice's
-  124.59 um pitch, so each slice sees the lattice at another phase, and a
+  122.430 um pitch, so each slice sees the lattice at another phase, and a
   phase that puts fewer bumps on a slice gives more drop.
 * Each SRAM draws its Liberty power plus 1.5 mW (specification, section 9),
   which stands in for the real memory's figure.
@@ -347,7 +362,7 @@ The following figures are estimates, for the reasons given.
 11.1 Hand-off set
 -----------------
 
-The slice is handed over as a hard block of 404.16 um by 124.59 um with
+The slice is handed over as a hard block of 404.592 um by 122.430 um with
 its layout, an abstract, timing models and the constraints that it was
 closed to. ``make handoff`` writes the set into build/handoff/ from the
 routed files of the build as they stand, and rebuilds none of them.
@@ -517,30 +532,31 @@ the flat net.
 11.4.3 Results
 ~~~~~~~~~~~~~~
 
-The check passes on the layout signed off in runs signoff-2 and signoff-3. Its clock
-slew at ``clk`` is 9.4 ps at SS, and the tolerance at a data input is
-6.5 ps to 7.1 ps, and 13.7 ps at ``scan_in[0]``, whose net is the
-slowest. The table gives the largest difference, model less flat, of
-each group and figure, with its tolerance.
+The check passes on the layout of run release-1.2, in all six modes and
+corners, 78 port groups and figures in all. The tolerance at a data
+input is 6.8 ps to 7.5 ps at SS, and 15.8 ps to 16.8 ps at the scan
+inputs, whose nets are the slowest. The table gives the largest
+difference, model less flat, of each group and figure in functional
+mode, with its tolerance.
 
-.. table:: Model check of the signoff-2 layout (build/model_check/summary.txt)
+.. table:: Model check of the release-1.2 layout (build/model_check/summary.txt)
 
    ======  ===============  ===============  ===============
    Group   Figure           SS (ps)          FF (ps)
    ======  ===============  ===============  ===============
-   sym\_   setup            +0.9 of 6.6      +0.4 of 3.9
-   sym\_   hold             -1.0 of 6.5      -0.5 of 3.9
-   dec\_   setup            +1.5 of 7.1      +0.6 of 4.1
-   dec\_   hold             -1.0 of 6.5      -0.4 of 3.9
-   dec\_   clock-to-output  -2.6 of 3.9      -1.3 of 2.5
-   dec\_   minimum          -1.9 of 4.0      -0.9 of 2.5
-   llr\_   clock-to-output  -2.7 of 3.9      -1.3 of 2.5
-   llr\_   minimum          -1.9 of 3.9      -0.9 of 2.5
-   scan\_  setup            +7.0 of 13.7     +3.0 of 8.0
-   scan\_  hold             +4.9 of 13.7     +2.0 of 8.0
-   scan\_  clock-to-output  -2.7 of 3.9      -1.3 of 2.5
-   scan\_  minimum          -1.9 of 3.9      -0.9 of 2.5
-   rst_n   setup            +0.9 of 6.5      +0.3 of 3.8
+   sym\_   setup            +1.2 of 7.5      +0.6 of 4.3
+   sym\_   hold             -1.3 of 6.8      -0.6 of 4.0
+   dec\_   setup            +1.1 of 7.5      +0.5 of 4.6
+   dec\_   hold             -1.6 of 6.8      -0.8 of 4.1
+   dec\_   clock-to-output  -2.9 of 4.3      -1.4 of 2.7
+   dec\_   minimum          -2.1 of 4.3      -1.0 of 2.7
+   llr\_   clock-to-output  -2.9 of 4.3      -1.4 of 2.7
+   llr\_   minimum          -2.1 of 4.3      -1.0 of 2.7
+   scan\_  setup            +7.3 of 15.8     +2.6 of 8.1
+   scan\_  hold             +5.5 of 16.8     +1.7 of 8.1
+   scan\_  clock-to-output  -3.0 of 4.2      -1.4 of 2.6
+   scan\_  minimum          -2.2 of 4.2      -1.0 of 2.6
+   rst_n   setup            +0.6 of 6.8      +0.2 of 4.0
    ======  ===============  ===============  ===============
 
 ``rst_n`` has no hold check on either side. The model's outputs come
@@ -617,3 +633,59 @@ For the chip, the changes are these.
   leaf of the window's clock tree, so the timing views are written again
   from the routed ECO'd levels and checked against flat timing as in
   section 11.4.
+
+13 Changes in release 1.2
+=========================
+
+Release 1.2 lays every level out again on a smaller outline
+(specification, section 8). The partitions are 110.16 um high instead of
+112.32 um, the window partition is 30.576 um wide instead of 30.144 um,
+and the slice is 404.592 um by 122.430 um instead of 404.16 um by
+124.59 um. The lanes stand at x = 44.592, 134.592, 224.592 and
+314.592 um, and every partition at y = 11.712 um. The function is that
+of release 1.1. Its LMS warm-up (section 12), which release 1.1 applied
+as an ECO on the routed window, is now in the sources, and no level
+carries an ECO.
+
+A closure stage now follows routing at every level. It times the routed
+database at FF and at SS, in sessions of their own on extracted wires,
+inserts a hold buffer (closure_hold_N_M_buf) in front of every endpoint
+under the 10 ps margin without moving a placed cell, routes the touched
+nets again and times the result. The table gives its figures after the
+buffers, in run release-1.2.
+
+.. table:: Closure stage, run release-1.2
+
+   ==========  ============  =============  =============  =============
+   Level       Hold buffers  FF hold (ps)   SS setup (ps)  SS hold (ps)
+   ==========  ============  =============  =============  =============
+   nlc_lane    9             +10.14         +33.21         +21.52
+   nlc_window  9             +10.03         +39.94         +24.53
+   nlc_slice   117           +10.10         +58.64         +28.48
+   ==========  ============  =============  =============  =============
+
+For the chip, the changes are these.
+
+* The slice is 404.592 um by 122.430 um, and 32 slices stack to
+  3,917.76 um at the 122.430 um pitch, 69.12 um less than before.
+* The 450 signal pins keep their names, directions, bus widths, order,
+  layer, shape and y (section 2). The release-1.2 DEF and netlist were
+  compared pin by pin with those of release 1.1. Only the east pins move
+  with the edge, from x = 404.118 um to x = 404.550 um.
+* The M7, M8 and M9 straps keep their positions (section 7). On the lower
+  die the outermost M6 straps lie 0.132 um inside the north edge, and the
+  M8 straps 2.860 um (section 8). The bumps of the IR analysis are centred
+  on the new die, at the columns and rows of section 7.
+* The scan ports, the chain count of 45 and the ports of each chain are
+  unchanged. The window's chains and the top level's chains have new
+  lengths, and ``scan_out`` on chains 32 to 35, 37, 38, 40 and 42 now
+  carries the opposite polarity to release 1.1 (section 9), so the
+  tester's patterns must be generated again from the new netlist.
+* The slice's constraints and port budgets (section 5) are unchanged.
+  The mean clock arrival that they count from is now 535.8 ps at SS,
+  399.9 ps at TT and 321.4 ps at FF (section 3), against 532.2 ps,
+  397.1 ps and 319.4 ps before, and the neighbours' clocks must follow it.
+* Every hand-off file of section 11.1 is new and must be taken again: the
+  GDS, the abstract with its new size and east pin positions, the timing
+  models of both modes at SS, TT and FF, both netlists, the SPEF of every
+  level, the resolved constraints and the partition views.

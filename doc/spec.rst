@@ -795,7 +795,8 @@ that the slice's configuration takes for it, and the current is taken
 at the supply of the ir check, 0.7 V.
 
 The inputs and the resulting bound are given in the following table,
-from the lane and window runs of signoff-2 and the slice's final layout.
+from the lane and window runs of release-1.2 and the slice's final layout
+of that run.
 
 .. table:: Drop along the partition pins
 
@@ -803,23 +804,23 @@ from the lane and window runs of signoff-2 and the slice's final layout.
    Quantity                          nlc_lane              nlc_window
    ================================  ====================  ====================
    Pin width, pitch of one net       0.288 um, 5.4 um      0.288 um, 5.4 um
-   M7 vias on a pin, pitch           14 or 15, 5.4 um      6, 5.4 um
+   M7 vias on a pin, pitch           14, 5.4 um            6, 5.4 um
    Power taken                       35.37 mW              6.92 mW
-   Macro power, area                 13.10 mW, 1,083 um2   none
-   Cell area                         4,423 um2             2,216 um2
-   Peak current density              17.27 uA/um2          4.46 uA/um2
-   Worst segment                     stub of 4.26 um       stretch of 5.4 um
-   Band of the worst pin             9.45 um               9.45 um
-   Drop along the pins               1.96 mV, 0.279%       0.20 mV, 0.029%
+   Macro power density               12.09 uW/um2          none
+   Cell power density                5.04 uW/um2           3.13 uW/um2
+   Peak current density              17.27 uA/um2          4.47 uA/um2
+   Worst segment                     stub of 4.908 um      stub of 2.892 um
+   Band of the worst pin             7.290 um              7.290 um
+   Drop along the pins               2.00 mV, 0.286%       0.18 mV, 0.026%
    ================================  ====================  ====================
 
-The lane's worst case is the VSS pin nearest the north edge of u_lane1,
-whose band lies over the SRAM row and whose east stub reaches 4.26 um
-past its last via. The stubs differ between lanes because the lanes'
-origins fall at different phases of the 5.4 um M7 pitch. A stretch of
-5.4 um under the same density and a 5.4 um band reads 0.45 mV. With the
-lane's own 0.306% and the slice's 0.957% (run release-1), the sum is
-1.542% of the supply.
+The lane's worst case is the VSS pin nearest the north edge of u_lane2,
+whose band lies over the SRAM row and whose west stub reaches 4.908 um
+past its first via. The stubs differ between lanes because the lanes'
+origins fall at different phases of the 5.4 um M7 pitch; on the outline
+of release 1.0 and 1.1 the worst stub was 4.26 um (u_lane1, 0.279%). With
+the lane's own 0.291% and the slice's 1.011% (run release-1.2), the sum
+is 1.588% of the supply.
 
 The peak density holds only while power is spread over the cells'
 area in proportion to it. A cluster of cells that draw more for their
