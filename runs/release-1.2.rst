@@ -131,6 +131,12 @@ views and the clock latencies mix the corners, as the sign-off's notes
 on multi-corner sessions warn. Without the closure stage the slice
 would have been signed off with about 5 ps of hold.
 
+The stage's pass-through was run once on a copy, with the window's
+closure database of this run as its routed input: both timing sessions
+found no endpoint under the margins, the edit session logged "nothing
+to mend at SS or FF; the routed database passes through unchanged", and
+the DEF it saved equals its input's below the header.
+
 4 Own checks
 ============
 
