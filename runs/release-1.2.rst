@@ -38,7 +38,7 @@ exit status 0. The ``--record`` runs wrote runs/signoff.csv again, and
 the rows of the three levels were committed as written; the rows of the
 two ECO configurations, which left the build, were taken out. The release runs (``--release``,
 ``-j 8``) then ran on the same build from the same clone, one at a time,
-each with its own output folder (not recorded in this commit yet), and ``make handoff``
+each with its own output folder (17:06:41 to 18:21:39 UTC), and ``make handoff``
 after them.
 
 The check lines are in runs/excerpts/rel12_record_NAME.txt and
@@ -54,9 +54,9 @@ rel12_closure.txt.
    ===============  ==========================  ===============  ========  =======  =======
    Configuration    Recorded run                Release run      Setup ps  Hold ps  IR drop
    ===============  ==========================  ===============  ========  =======  =======
-   nlc_lane         SIGNOFF PASS, 29 checks     not yet           +41.1     +9.6     0.291%
-   nlc_window       SIGNOFF PASS, 27 checks     not yet           +44.4     +9.6     0.213%
-   nlc_slice        SIGNOFF PASS, 30 checks     not yet           +60.7     +9.4     1.011%
+   nlc_lane         SIGNOFF PASS, 29 checks     PASS, 30 checks  +41.1     +9.6     0.291%
+   nlc_window       SIGNOFF PASS, 27 checks     PASS, 28 checks  +44.4     +9.6     0.213%
+   nlc_slice        SIGNOFF PASS, 30 checks     PASS, 31 checks  +60.7     +9.4     1.011%
    ===============  ==========================  ===============  ========  =======  =======
 
 signoff/pending is empty: nothing was open in any run.
@@ -219,11 +219,22 @@ traced.
 6 Hand-off views
 ================
 
-make signoff built the hand-off views beside the partitions' runs: the GDS, abstract and flat netlist checks pass. make handoff after the release runs is not recorded yet.
+make signoff built the hand-off views beside the partitions' runs, and
+``make handoff`` ran again on the same build after the three release
+runs (exit status 0): the GDS, abstract and flat netlist checks pass,
+and MANIFEST.sha256 lists every view with the hashes of its routed
+sources. The views are new in every file, since every level was laid
+out again (integration notes, section 13).
 
 7 Not run or open
 =================
 
-- The release runs and make handoff after them: not recorded yet.
 - The sign-off DRC samples each die's windows, and nothing is judged
   inside the SRAM outlines, which have no layout.
+- Release 1.1 stays as released, not signed off; its two 'tool:' rows
+  left the build with the ECO's configurations.
+- The weaknesses listed in the README: the clock's mean insertion at SS
+  (535.8 ps against the 500 ps plan), the mutant survivors argued by
+  reasoning, the hold buffer count's allowance for buffers that later
+  repairs remove, the station register move, and the untraced setup
+  losses of 4.7 and 4.8 ps.

@@ -35,7 +35,7 @@ Run release-1.2 ran `make signoff` on commit 57b2c72 in a fresh clone
 with an empty build folder and an empty HOME, then the release runs of
 the three configurations on that build, then `make handoff` (its record
 is in runs/). It ran through: nlc_lane, nlc_window and nlc_slice end in SIGNOFF PASS
-with signoff/pending empty, and every own check passes. The release runs of the three configurations on that build, and make handoff after them, are not recorded in this commit yet. Every figure in the table comes from run
+with signoff/pending empty, and every own check passes. The release runs of the three configurations followed on that build, one at a time, and pass with the record check against the recorded figures: nlc_lane (30 checks), nlc_window (28) and nlc_slice (31). make handoff after them passes. Every figure in the table comes from run
 release-1.2 unless another run is named.
 
 Figures marked (e) are estimates: timing rests on the SRAM's
@@ -47,7 +47,7 @@ for the drop along the partition pins.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, release bars | recorded runs: lane PASS (29 checks), window PASS (27), slice PASS (30, faults 10 of 10), signoff/pending empty; release runs not recorded yet | release-1.2 |
+| Sign-off | SIGNOFF PASS at every level, release bars | recorded runs: lane PASS (29 checks), window PASS (27), slice PASS (30, faults 10 of 10), signoff/pending empty; release runs: lane PASS (30), window PASS (28), slice PASS (31) | release-1.2 |
 | Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +41.1 ps, window +44.4 ps, top +60.7 ps; flat across both levels +33.2 ps | release-1.2 |
 | Hold at SS and FF (e) | slack >= 0 | lane +9.6 ps, window +9.6 ps, top +9.4 ps; flat +10.0 ps | release-1.2 |
 | Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 558.2 ps, 33.4 ps at SS (mean 535.8 ps) | release-1.2 |
@@ -78,7 +78,7 @@ clone, as above; runs/ keeps the record of every run.
 |---|---|---|---|---|
 | 1.0 | 9e48799 (tag release-1.0) | release-1 | SIGNOFF PASS at all three levels, release bars | first release |
 | 1.1 | 60fc763 (sources of 4fbb308) | release-1.1c | not signed off: nlc_slice_eco1 open on two 'tool:' rows (frozen check and size goals) | ECO 1 on the routed window: the LMS warm-up ends 32 edges after the 2,048th valid group |
-| 1.2 | 57b2c72 | release-1.2 | SIGNOFF PASS at all three levels in the recorded runs; release runs not recorded yet | ECO 1 in the sources, every level laid out again on the outline at 54%, closure stage after routing |
+| 1.2 | 57b2c72 | release-1.2 | SIGNOFF PASS at all three levels, release bars, nothing pending | ECO 1 in the sources, every level laid out again on the outline at 54%, closure stage after routing |
 
 ## Closed and open
 
@@ -97,7 +97,7 @@ The causes of the hold buffers and the power by level are recorded for
 this layout (run release-1.2, section 5), as the baseline of the next
 job.
 
-Open: the release runs of run release-1.2 and make handoff after them are not recorded yet, so release 1.2 is not yet released. The items under Known weaknesses stay: one planned figure
+Open: nothing of release 1.2's sign-off. The items under Known weaknesses stay: one planned figure
 is missed (the clock's mean insertion is 535.8 ps against the 500 ps
 plan), and the rest are thin margins, estimates, assumptions and checks
 narrower than they could be. Release 1.1 stays not signed off, as
