@@ -217,3 +217,27 @@ each partition still checks the word type.
    [10:3]             decision
    [RB_W-1:11]        payload (class sums, then corrected symbol)
    =================  ===========================================
+
+A readback is valid for exactly one cycle at each register of the chain,
+and a receiver must read no field without the valid bit. The parameter bus
+(``par_coef``, ``par_scale``, ``par_thresh``) has no update strobe, so an
+update is a change of value. The registers that carry these buses, and the
+link FIFO, are clocked through gates whose test enable is ``scan_en``.
+The following table gives each gate's enable and what its registers hold
+between loads.
+
+.. table:: Gated bus registers
+
+   ===============================  ================================  ===================================
+   Registers                        Clock enable                      Held while the bus is idle
+   ===============================  ================================  ===================================
+   station readback (rb)            valid at the input or output      valid = 0, fields of last readback
+   lane readback register           read stage valid                  valid = 0, fields of last readback
+   lane read stage                  link input register valid         stamp, decision of the last read
+   lane link input (tag, decision)  decision word for the lane        the last such word
+   station parameters (par)         input differs from register       the current values
+   lane L7 and L10 parameters       input differs from register       the current values
+   lane SRAMs (3)                   SRAM access (ce)                  last word read on the output
+   link FIFO entry (8)              entry at write pointer, not full  the word last written
+   dispatch register                word popped                       the last word dispatched
+   ===============================  ================================  ===================================

@@ -191,6 +191,11 @@ L10 register; the window partition launches each with the matching delay
 (see 4.6), so every lane applies a parameter value from the same group.
 The intermediate stages are the lane's own choice.
 
+The L7 coefficient register and the L10 threshold and scale register are
+clocked only at an edge where the parameter bus differs from the value
+that they hold (7.2). They therefore hold exactly what an ungated register
+would hold in every cycle.
+
 3.6 Sample store
 ----------------
 
@@ -219,6 +224,11 @@ one edge later from a one-entry buffer. A read at the edge of a write thus
 returns the entry as it was before the write. Decision words reach a lane
 at least four cycles apart, so the buffer never holds two writes.
 
+Each SRAM's clock passes a clock gate that opens only at an edge with an
+access (ce: a read, a buffered write or a new write). The SRAM output holds
+the last word read through every idle cycle, gated or not. On the bench
+workload an SRAM is accessed at about one edge in ten.
+
 3.7 Decision words and readback
 -------------------------------
 
@@ -233,7 +243,11 @@ edge ``e+2`` with:
 * the stored no-train bit
 * valid = 1
 
-The readback register holds valid = 0 in every other cycle. The lane's
+The readback register holds valid = 0 in every other cycle. Its other
+fields load only with valid and hold the last readback between readbacks.
+The link input register's tag and decision load only with a decision word
+for the lane, and the read stage's stamp and decision only at the edge
+after it, so both hold the last such word while the link is idle. The lane's
 ``rb_out`` is its own readback register when that is valid, else its
 ``rb_in`` (a feedthrough). A readback that lane j loads at edge e+2 enters
 the window partition's readback input register at edge e+4+j, so the
@@ -379,6 +393,11 @@ lane's capture stages, the partition launches the coefficients 7 cycles
 and the threshold and LLR scale 10 cycles after the value was in its
 register.
 
+The bus has no update strobe. Every register that carries it (the
+partition's delay stages, the stations and the lanes' capture registers)
+holds its value until a new one arrives, and the registers beyond the
+partition take a change of value as the update (7.2).
+
 4.7 LLR scale
 -------------
 
@@ -399,6 +418,13 @@ bits that lanes j and above use, and the LLR bits of lanes below j. The
 east strip registers lane 3's LLR chain in the output register, which
 launches the group's LLRs at edge 25, together with llr_valid and llr_mark
 delayed from the window bus.
+
+A station's parameter registers are clocked only when the bus differs from
+what they hold. Its readback register is clocked at an edge where the
+valid bit is set at its input or at its output, so it takes each readback
+and, one edge later, the cleared valid bit. Between readbacks it holds
+valid = 0 and the fields of the last readback. The window and soft-symbol
+registers change in almost every cycle and are not gated.
 
 5.2 Link interface
 ------------------
@@ -547,6 +573,57 @@ with one target latency.
 
 A partition's own tree adds 200 ps from its pin, and its internal latency
 is given to the top tree builder as that pin's insertion delay.
+
+7.2 Clock gates
+---------------
+
+Every clock gate is the wrapper ``nlc_clock_gate`` around the kit's
+integrated clock-gating cell, with its test enable on ``scan_en``, so
+shift clocks every register and SRAM. The cell latches its enable while
+the clock is low, so a gated register loads at exactly the edges at which
+a register with a load enable would. The gates below serve the SRAMs, the
+readback chain, the parameter bus and the link FIFO, whose registers load
+new data on far fewer than one cycle in four on the bench workload.
+
+.. table:: Clock gates of the lane (per lane)
+
+   ======================  ============================  =====  ==========================================
+   Gate                    Enable                        Flops  Held while idle
+   ======================  ============================  =====  ==========================================
+   SRAM (3)                SRAM access (ce)              --     last word read, on the SRAM output
+   link input register     decision word for this lane   24     tag and decision of the last such word
+   read stage              link input register valid     17     stamp and decision of the last read
+   readback register       read stage valid              186    payload, flags and decision of the last
+                                                                readback; the valid bit is not gated
+   L7 coefficients         bus differs from register     80     current coefficients
+   L10 threshold, scale    bus differs from register     19     current threshold and LLR scale
+   ======================  ============================  =====  ==========================================
+
+.. table:: Clock gates of the top
+
+   ===================  ================================  ==========  ====================================
+   Gate                 Enable                            Flops       Held while idle
+   ===================  ================================  ==========  ====================================
+   station parameters   bus differs from register         99 (x4)     current parameter values
+   station readback     valid bit at input or output      187 (x4)    valid = 0, fields of last readback
+   link FIFO entry      entry at write pointer, not full  32 (x8)     the word last written to the entry
+   dispatch register    word popped                       32          the last word dispatched
+   ===================  ================================  ==========  ====================================
+
+The lane's sample, store-buffer and class-sum holding registers, and the
+window partition's parameter delay stages, configuration bank, divider,
+readback input and LMS registers, have gates of their own, enabled by the
+events that load them. A change-of-value enable is a compare of the bus
+with the register's own output, which toggles only when a value moves. A
+FIFO entry loads ``dec_data`` at every edge while it is the free entry at
+the write pointer, and its gate decodes the registered write pointer and
+count, so the link input ports drive no enable.
+
+The remaining registers of the top, the window and soft-symbol stations,
+the LLR stages, the south-channel link stages and the output register,
+stay on the free-running clock. The link stages carry a word on about one
+cycle in six, but their valid bits change on about one cycle in three,
+which leaves too few idle edges to pay for a gate.
 
 8 Floorplan
 ===========

@@ -5,6 +5,7 @@
 
 module nlc_sram_128x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [6:0]  addr,
@@ -12,8 +13,20 @@ module nlc_sram_128x64 (
   output logic [63:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro charges its clock energy on every edge whatever ce_in
+  // does, so its clock is gated by the access itself. rd_out holds
+  // through idle cycles either way.
+  nlc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

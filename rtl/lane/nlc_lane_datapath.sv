@@ -125,9 +125,22 @@ module nlc_lane_datapath
   // ----------------------------------------------------------------
   // L7 coefficient register
   // ----------------------------------------------------------------
+  // The parameter bus has no update strobe. A change of value is the
+  // update, so the register holds its value exactly as before.
   logic [COEF_W-1:0] coef_l7;
+  logic              coef_update;
+  logic              coef_clk;
 
-  always_ff @(posedge clk) begin
+  assign coef_update = par_coef != coef_l7;
+
+  nlc_clock_gate u_coef_gate (
+    .clk         (clk),
+    .enable      (coef_update),
+    .test_enable (scan_en),
+    .gated_clk   (coef_clk)
+  );
+
+  always_ff @(posedge coef_clk) begin
     coef_l7 <= par_coef;
   end
 
@@ -172,8 +185,19 @@ module nlc_lane_datapath
   // ----------------------------------------------------------------
   logic [THRESH_W-1:0] thresh_l10;
   logic [SCALE_W-1:0]  scale_l10;
+  logic                llr_param_update;
+  logic                llr_param_clk;
 
-  always_ff @(posedge clk) begin
+  assign llr_param_update = {par_thresh, par_scale} != {thresh_l10, scale_l10};
+
+  nlc_clock_gate u_llr_param_gate (
+    .clk         (clk),
+    .enable      (llr_param_update),
+    .test_enable (scan_en),
+    .gated_clk   (llr_param_clk)
+  );
+
+  always_ff @(posedge llr_param_clk) begin
     thresh_l10 <= par_thresh;
     scale_l10  <= par_scale;
   end

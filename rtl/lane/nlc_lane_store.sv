@@ -55,7 +55,18 @@ module nlc_lane_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Tag and decision are read only behind link_valid, so they load only
+  // with a word of this lane and hold it until the next one.
+  logic link_clk;
+
+  nlc_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (link_match),
+    .test_enable (scan_en),
+    .gated_clk   (link_clk)
+  );
+
+  always_ff @(posedge link_clk) begin
     link_tag      <= dl_data[27:12];
     link_decision <= dl_data[7:0];
   end
@@ -132,12 +143,13 @@ module nlc_lane_store
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     nlc_sram_128x64 u_sram (
-      .clk   (clk),
-      .ce    (sram_ce),
-      .we    (sram_we),
-      .addr  (sram_addr),
-      .wdata (sram_wdata[bank*WORD_W +: WORD_W]),
-      .rdata (sram_rdata[bank*WORD_W +: WORD_W])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (sram_ce),
+      .we      (sram_we),
+      .addr    (sram_addr),
+      .wdata   (sram_wdata[bank*WORD_W +: WORD_W]),
+      .rdata   (sram_rdata[bank*WORD_W +: WORD_W])
     );
   end
 
@@ -157,7 +169,16 @@ module nlc_lane_store
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_clk;
+
+  nlc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (link_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_stamp    <= link_tag[TAG_W-1:ADDR_W];
     read_decision <= link_decision;
   end

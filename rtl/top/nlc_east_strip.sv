@@ -11,6 +11,7 @@ module nlc_east_strip
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // from lane 3
   input  logic [LLR_OUT_W-1:0] lane_llr,
@@ -53,6 +54,7 @@ module nlc_east_strip
 
   nlc_link_fifo u_link_fifo (
     .clk               (clk),
+    .scan_en           (scan_en),
     .reset             (strip_reset),
     .ready_hold        (ready_hold),
     .dec_valid         (dec_valid),

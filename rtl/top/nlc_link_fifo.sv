@@ -9,6 +9,7 @@ module nlc_link_fifo
   localparam int WORD_W = 32
 ) (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic              reset,
   input  logic              ready_hold,
 
@@ -56,15 +57,31 @@ module nlc_link_fifo
   // Word storage
   // The free entry at the write pointer loads dec_data in every cycle and
   // push only moves the pointer, so the input ports see no write-enable
-  // fan-out.
+  // fan-out. Each entry has a clock gate of its own, opened from the
+  // registered pointer and count alone.
   logic fifo_full;
 
   assign fifo_full = word_count == FULL_COUNT;
 
-  always_ff @(posedge clk) begin
-    if (!fifo_full) begin
-      entry[write_pointer] <= dec_data;
+  for (genvar k = 0; k < FIFO_DEPTH; k++) begin : g_entry
+    logic              entry_load;
+    logic              entry_clk;
+    logic [WORD_W-1:0] word;
+
+    assign entry_load = !fifo_full && write_pointer == POINTER_W'(k);
+
+    nlc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= dec_data;
     end
+
+    assign entry[k] = word;
   end
 
   // Head selection
@@ -157,10 +174,17 @@ module nlc_link_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      dispatch_data <= head;
-    end
+  logic dispatch_clk;
+
+  nlc_clock_gate u_dispatch_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (dispatch_clk)
+  );
+
+  always_ff @(posedge dispatch_clk) begin
+    dispatch_data <= head;
   end
 
 endmodule

@@ -191,6 +191,7 @@ module nlc_slice
     .LANE (0)
   ) u_c0 (
     .clk             (clk),
+    .scan_en         (scan_en),
     .win_data_in     (window_win_data),
     .win_valid_in    (window_win_valid),
     .win_mark_in     (window_win_mark),
@@ -258,6 +259,7 @@ module nlc_slice
     .LANE (1)
   ) u_c1 (
     .clk             (clk),
+    .scan_en         (scan_en),
     .win_data_in     (lane0_win_data),
     .win_valid_in    (lane0_win_valid),
     .win_mark_in     (lane0_win_mark),
@@ -333,6 +335,7 @@ module nlc_slice
     .LANE (2)
   ) u_c2 (
     .clk             (clk),
+    .scan_en         (scan_en),
     .win_data_in     (lane1_win_data[WINDOW_W-2*DEC_W-1:0]),
     .win_valid_in    (lane1_win_valid),
     .win_mark_in     (lane1_win_mark[1:0]),
@@ -408,6 +411,7 @@ module nlc_slice
     .LANE (3)
   ) u_c3 (
     .clk             (clk),
+    .scan_en         (scan_en),
     .win_data_in     (lane2_win_data[WINDOW_W-3*DEC_W-1:0]),
     .win_valid_in    (lane2_win_valid),
     .win_mark_in     (lane2_win_mark[0]),
@@ -482,6 +486,7 @@ module nlc_slice
   nlc_east_strip u_east (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .lane_llr          (lane3_llr),
     .lane_valid        (lane3_win_valid),
     .lane_frame        (lane3_win_frame),

@@ -12,6 +12,7 @@ module nlc_station
   localparam int MARK_BITS = 4 - LANE
 ) (
   input  logic                 clk,
+  input  logic                 scan_en,
 
   // window bus from the west
   input  logic [WIN_BITS-1:0]  win_data_in,
@@ -51,13 +52,47 @@ module nlc_station
     win_frame_out   <= win_frame_in;
     win_notrain_out <= win_notrain_in;
     soft_out        <= soft_in;
-    par_coef_out    <= par_coef_in;
-    par_scale_out   <= par_scale_in;
-    par_thresh_out  <= par_thresh_in;
+  end
+
+  // Parameter bus
+  // The bus has no update strobe, so a change of value is the update and
+  // the registers hold exactly the value that they would have loaded.
+  logic par_update;
+  logic par_clk;
+
+  assign par_update = {par_coef_in, par_scale_in, par_thresh_in}
+                   != {par_coef_out, par_scale_out, par_thresh_out};
+
+  nlc_clock_gate u_par_gate (
+    .clk         (clk),
+    .enable      (par_update),
+    .test_enable (scan_en),
+    .gated_clk   (par_clk)
+  );
+
+  always_ff @(posedge par_clk) begin
+    par_coef_out   <= par_coef_in;
+    par_scale_out  <= par_scale_in;
+    par_thresh_out <= par_thresh_in;
   end
 
   // Westbound
-  always_ff @(posedge clk) begin
+  // An entry loads with its valid bit, and the edge after it loads once
+  // more so that the valid bit clears. The other fields then hold the
+  // last entry, which nothing reads without the valid bit.
+  logic rb_load;
+  logic rb_clk;
+
+  assign rb_load = rb_in[RB_VALID] | rb_out[RB_VALID];
+
+  nlc_clock_gate u_rb_gate (
+    .clk         (clk),
+    .enable      (rb_load),
+    .test_enable (scan_en),
+    .gated_clk   (rb_clk)
+  );
+
+  always_ff @(posedge rb_clk) begin
     rb_out <= rb_in;
   end
 
