@@ -49,6 +49,9 @@ SCRIPT_nlc_slice_pdn    := flow/slice_pdn.tcl
 # script STAGE, LEVEL
 script = $(or $(SCRIPT_$(2)_$(1)),flow/$(1).tcl)
 
+# Scripts that a stage sources beside its own
+SOURCES_cts := flow/scan_order.tcl
+
 # The clock tree and routing stages repair setup at SS and hold at SS
 # and FF in one session.
 CORNERS_cts   := SS FF
@@ -97,7 +100,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 # layout_stage NAME, DATABASE, INPUT
 define layout_stage
 $(BUILD)/%/$(2).sha256: $(3) FORCE
-	$$(call stamp,$$(filter-out FORCE,$$^) $$(call script,$(1),$$*) $(FLOW_COMMON) flow/$$*.tcl constraints/$$*.sdc tools/tools.mk)
+	$$(call stamp,$$(filter-out FORCE,$$^) $$(call script,$(1),$$*) $(SOURCES_$(1)) $(FLOW_COMMON) flow/$$*.tcl constraints/$$*.sdc tools/tools.mk)
 
 $(BUILD)/%/$(2).odb: $(BUILD)/%/$(2).sha256
 	$(if $(CORNERS_$(1)),CORNERS="$(CORNERS_$(1))") $$(call layout,$$*,$$(call script,$(1),$$*),$(BUILD)/$$*/$(1).log)

@@ -66,6 +66,15 @@ set_load 4.0 [all_outputs]
 #   registered port        984.6 - 30.0 - 250.0         = 704.6
 #   symbol input register  984.6 - 30.0 - 450.0         = 504.6
 #
+# The earliest a station's data can reach a port at FF is its
+# clock-to-output (SDFHx1 CLK to QN, 28.8 ps at the least slew and load,
+# 27.4 ps with the early derate) less the planned clock skew, since the
+# station may be clocked up to 20 ps ahead of this partition's mean
+# register arrival. The channel wire adds nothing that counts. Outputs
+# keep a minimum of zero, and the slice pads the stations' own hold.
+#
+#   station minimum        27.4 - 20.0                  = 7.4
+#
 # Scan ports come from the slice's east edge. In shift mode the
 # slice keeps 4.0 ns outside and the top 1.0 ns for its wiring. In
 # functional mode scan_in and scan_out carry no traffic and get
@@ -78,6 +87,7 @@ set data_inputs   [get_ports {rb_in* dl_* rst_n}]
 set data_outputs  [get_ports {win_*_out* soft_out* par_*_out*}]
 
 set station_share 250.0
+set station_min   7.4
 set symbol_share  450.0
 set scan_share    [dict get {func 600.0 shift 5000.0} $mode]
 
@@ -88,7 +98,7 @@ set_input_delay  {*}$outside -max $symbol_share  $symbol_inputs
 set_input_delay  {*}$outside -min 0.0            $symbol_inputs
 
 set_input_delay  {*}$outside -max $station_share $data_inputs
-set_input_delay  {*}$outside -min 0.0            $data_inputs
+set_input_delay  {*}$outside -min $station_min   $data_inputs
 set_output_delay {*}$outside -max $station_share $data_outputs
 set_output_delay {*}$outside -min 0.0            $data_outputs
 

@@ -34,8 +34,9 @@ file mkdir $out_dir
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 read_sdc $sdc_file
 
-# Shift paths are judged with the functional ones, since scan_en is
-# free, as in the repairs of the tree and routing stages.
+# Hold of the shift paths is judged with the functional ones, since
+# scan_en is free in the hold repairs of the tree and routing stages.
+# Setup is judged with scan_en low, as those stages repair it.
 unset_case_analysis [get_ports scan_en]
 
 # ================================================================
@@ -74,6 +75,11 @@ set summary {}
 set negative 0
 foreach {check margin} $checks {
   set kind [expr {$check eq "max" ? "setup" : "hold"}]
+  if {$kind eq "setup"} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
   set endpoints [below_margin $check $margin]
   set worst [worst_slack -$check]
   foreach entry $endpoints {
@@ -120,9 +126,11 @@ close $report
 puts "closure: $phase of $database at $corner"
 puts [join $summary \n]
 
+unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
   -fields {capacitance slew fanout} > $out_dir/${phase}_hold_$scene.rpt
 if {$corner eq "SS"} {
+  set_case_analysis 0 [get_ports scan_en]
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
     -fields {capacitance slew fanout} > $out_dir/${phase}_setup_$scene.rpt
 }

@@ -26,18 +26,33 @@ buffer_ports -inputs -outputs
 detailed_placement
 
 # ================================================================
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ================================================================
 
-# The tree builder would put the SRAMs on a macro tree of their own
-# that is clocked well ahead of the flops. Their clock pins are cut
-# off here and get buffers of their own on the register tree below.
-set sram_clocks {}
+# Instance that drives a net, or none for a port
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Each SRAM clock comes from a clock gate of its own. The tree builder
+# would put the gates on a branch that is clocked with or after the
+# flops, and the SRAM's 50 ps hold time then costs buffers on every
+# address and data pin. The gates are cut off here and hung on the
+# register tree below at a chosen depth.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  set pin [$inst findITerm clk]
-  lappend sram_clocks $pin
-  $pin disconnect
+  set gate [driver_of [[$inst findITerm clk] getNet]]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    error "cts: the clock of [$inst getName] comes from no clock gate"
+  }
+  lappend sram_gates [list $gate $inst]
+  [$gate findITerm CLK] disconnect
 }
 
 # ================================================================
@@ -51,18 +66,8 @@ clock_tree_synthesis \
   {*}$tree_options
 
 # ================================================================
-# SRAM clock pins onto the tree
+# SRAM clock gates onto the tree
 # ================================================================
-
-# Instance that drives a net, or none for a port
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
 
 # Leaf buffers of the ungated tree: buffers that drive flop clock
 # pins with no clock gate between them and the clock port
@@ -87,12 +92,38 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, on the
-# net that feeds the nearest ungated leaf buffer, so that it sits at
-# the depth of the flops. Hung on a leaf net directly, its 25 fF pin
-# pushed the leaf's flops over the clock slew limit.
-foreach pin $sram_clocks {
+# Late arrival of a rising clock edge at a pin, in ps
+proc clock_arrival {pin scene} {
+  with_output_to_variable text [list report_arrival -scene $scene $pin]
+  if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "cts: no clock arrival at [get_full_name $pin]"
+  }
+  return $late
+}
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# The SRAM clock is planned to arrive sram_clock_lead ahead of the
+# mean register arrival at SS, so that its address, data and enable
+# registers, which launch near the mean, meet the 50 ps hold time with
+# little or no padding. Each gate is moved beside its SRAM's clock pin
+# and tried on the input net of the nearest leaf buffer and of the
+# buffers above it, and it keeps the net whose arrival at the pin
+# comes nearest the target. The gate drives the SRAM's 25 fF clock
+# pin, where the library's smallest gate adds about 160 ps at SS, so
+# it is sized up first.
+set scene [string tolower $corner]
+foreach entry $sram_gates {
+  lassign $entry gate sram
+  set target [expr {[clock_latency] - $sram_clock_lead}]
+  set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] - x y
+  $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
   set best ""
   set best_distance 0
   dict for {driver net} $leaves {
@@ -104,17 +135,43 @@ foreach pin $sram_clocks {
     }
   }
   if {$best eq ""} {
-    error "cts: no ungated leaf for [[$pin getInst] getName]"
+    error "cts: no ungated leaf for [$sram getName]"
   }
-  set sram [[$pin getInst] getName]
-  $pin connect [dict get $leaves $best]
-  insert_buffer -buffer_cell [[$best getMaster] getName] \
-    -load_pins [get_pins "[string map {[ \\[ ] \\]} $sram]/clk"] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name sram_clock -net_name sram_clock_net
-  puts "cts: $sram/clk beside [$best getName], [format %.1f [ord::dbu_to_microns $best_distance]] um away"
+
+  set candidates {}
+  set stage $best
+  while {$stage ne "" && [llength $candidates] < 4} {
+    set net [[$stage findITerm A] getNet]
+    lappend candidates $net
+    set stage [driver_of $net]
+    if {$stage ne "" && ![string match BUF* [[$stage getMaster] getName]]} break
+  }
+
+  set sram_pin [get_pins "[string map {[ \\[ ] \\]} [$sram getName]]/clk"]
+  set chosen ""
+  foreach net $candidates {
+    [$gate findITerm CLK] connect $net
+    estimate_parasitics -placement
+    set arrival [clock_arrival $sram_pin $scene]
+    [$gate findITerm CLK] disconnect
+    puts [format "cts: %s on %s arrives at %.1f ps, target %.1f" [$sram getName] [$net getName] $arrival $target]
+    if {$chosen eq "" || abs($arrival - $target) < abs($chosen_arrival - $target)} {
+      set chosen $net
+      set chosen_arrival $arrival
+    }
+  }
+  [$gate findITerm CLK] connect $chosen
+  puts [format "cts: %s clocked from %s at %.1f ps" [$sram getName] [$chosen getName] $chosen_arrival]
 }
 detailed_placement
+
+# ================================================================
+# Scan chains by clock leaf
+# ================================================================
+
+# A shift link between two leaves sees their skew as hold time to
+# repair, so each chain is stitched again, leaf by leaf.
+source flow/scan_order.tcl
 
 estimate_parasitics -placement
 
@@ -150,12 +207,18 @@ unset_case_analysis [get_ports scan_en]
 set reports $build_dir/reports
 file mkdir $reports
 
+# Setup is repaired with scan_en held low, since shift runs at
+# 10 ns and scan_en at the clock gates' SE pins would otherwise read
+# as the worst setup paths at the functional period. Hold is repaired
+# with scan_en free, so that shift paths get it too.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -group_path_count 5 \
   -fields {capacitance slew fanout}                      > $reports/4_cts_hold_before.rpt
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 detailed_placement
 check_placement
 

@@ -22,7 +22,7 @@ file mkdir $out_dir
 # The tree stage saves no database between its setup and hold
 # repairs, so its hold buffers are taken out of the saved one. The
 # routing stage is run again from the saved tree up to its hold
-# repair.
+# repair, which times the extracted wires after the root buffers.
 if {$stage eq "cts"} {
   set buffers [get_cells hold*]
   puts "hold_paths: [llength $buffers] hold buffers taken out"
@@ -34,8 +34,8 @@ if {$stage eq "cts"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   # As in the routing stage, the global route is timed with scan_en
-  # held, and the repairs and the report run inside its incremental
-  # session with scan_en free.
+  # held, as is the setup repair, and the hold report runs on the
+  # detailed routes with scan_en free.
   set_case_analysis 0 [get_ports scan_en]
   global_route -congestion_report_file $out_dir/route_congestion.rpt -verbose
   unset_case_analysis [get_ports scan_en]
@@ -43,7 +43,21 @@ if {$stage eq "cts"} {
   report_checks -path_delay min -group_path_count 5 > $out_dir/route_grt_hold.rpt
   global_route -start_incremental
   repair_design
-  repair_timing -setup -setup_margin $setup_margin
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+  unset_case_analysis [get_ports scan_en]
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -droute_end_iter 64 -verbose 0
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  while {[clock_early]} {
+    global_route -start_incremental
+    add_clock_pad
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -droute_end_iter 64 -verbose 0
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  }
 } else {
   error "hold_paths: HOLD_STAGE is '$stage', not cts or route"
 }

@@ -54,3 +54,15 @@ set macro_halo        {1.0 1.08}
 set place_density     0.66
 set async_inputs      {}
 set scan_cuts         {}
+
+# ================================================================
+# Repair
+# ================================================================
+
+# The lane's setup repair changes only the cells of failing paths, and
+# aims 10 ps further to make up for the slack that sizing in bulk left
+# on every path. Sized in bulk, about 9,000 cells of paths that met
+# went to SLVT, and the lane's share went over 35% once it carried
+# fewer hold buffers.
+set setup_failing_only 1
+set setup_margin      20.0

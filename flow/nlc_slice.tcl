@@ -120,16 +120,18 @@ set station_channels {
 # Clock tree and repair
 # ================================================================
 
-# Station and east-strip flops sit at 500 ps from the slice's clock
-# pin at SS. The tree builder balances the partitions' clock pins by
-# the 200 ps of their own trees, which their timing models state, so
-# the partition pins come in near 300 ps.
-set clock_latency_target 500.0
+# Station and east-strip flops sit at 480 ps from the slice's clock
+# pin at SS, midway between early and late arrival. The tree builder
+# balances the partitions' clock pins by the 200 ps of their own trees,
+# which their timing models state, so the partition pins come in near
+# 280 ps. The late arrival, which the plan's 500 ps mean insertion
+# counts, is about 5% above the midway figure.
+set clock_latency_target 480.0
 set clock_max_skew        40.0
 set clock_sink_slew       60.0
 set clock_pad_cell       BUFx4_ASAP7_75t_L
 set setup_margin          10.0
-set hold_margin           10.0
+set hold_margin            7.0
 
 # ================================================================
 # Routing

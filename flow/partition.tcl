@@ -72,14 +72,21 @@ set edge_groups {
 
 # Each partition adds 200 ps from its clock pin at SS, within 25 ps
 # either way, so its own skew stays under 40 ps. Sign-off holds clock
-# pins to 60 ps of slew at the typical corner. The hold margin covers
-# the 4 to 6 ps by which hold reads worse in flat timing of the slice.
+# pins to 60 ps of slew at the typical corner. The hold margin of 7 ps
+# keeps 5 ps at sign-off, whose extraction reads up to 1.6 ps less hold
+# slack than the flow's on endpoints near the margin (specification,
+# section 7.2).
+# The SRAM clocks are planned 25 ps ahead of the mean register arrival
+# at SS, about 15 ps at FF, so that the SRAM's 50 ps hold time is
+# mostly met by the clock rather than by buffers on its inputs.
 set clock_latency_target 200.0
 set clock_max_skew        40.0
 set clock_sink_slew       60.0
 set clock_pad_cell       BUFx4_ASAP7_75t_L
+set sram_clock_lead       25.0
+set sram_gate_cell       ICGx5_ASAP7_75t_L
 set setup_margin          10.0
-set hold_margin           10.0
+set hold_margin            7.0
 
 # ================================================================
 # Routing

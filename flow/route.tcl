@@ -30,7 +30,8 @@ global_route \
 # Repair on global routes
 # ================================================================
 
-# As in the tree stage, scan_en is free while repairs run.
+# As in the tree stage, scan_en is held low for the setup repair and
+# free for the hold repair after detailed routing.
 unset_case_analysis [get_ports scan_en]
 
 estimate_parasitics -global_routing
@@ -39,8 +40,9 @@ report_checks -path_delay min -group_path_count 5         > $reports/5_route_grt
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $reports/5_route_congestion_repair.rpt
@@ -91,6 +93,24 @@ while {[clock_early]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   puts [format "route: mean register latency %.1f ps after a root buffer" [clock_latency]]
 }
+
+# ================================================================
+# Hold repair on the routed wires
+# ================================================================
+
+# Hold is repaired on the extracted wires. Global-route estimates
+# price the slice's clock branches slower than extraction, the long
+# capture branches of the stations most, so a station input read up
+# to 33 ps short of hold there and was buffered needlessly.
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $reports/5_route_congestion_repair.rpt
+detailed_route \
+  -output_drc     $reports/5_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose        1
 
 # ================================================================
 # Fill
