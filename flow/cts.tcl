@@ -210,11 +210,18 @@ file mkdir $reports
 # Setup is repaired with scan_en held low, since shift runs at
 # 10 ns and scan_en at the clock gates' SE pins would otherwise read
 # as the worst setup paths at the functional period. Hold is repaired
-# with scan_en free, so that shift paths get it too.
+# with scan_en free, so that shift paths get it too. Between them,
+# combinational SLVT cells whose worst path keeps ample setup slack go
+# back to LVT, which keeps the SLVT share under its limit and saves
+# leakage.
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+slvt_recovery $slvt_recovery_slack
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+}
 unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -group_path_count 5 \
   -fields {capacitance slew fanout}                      > $reports/4_cts_hold_before.rpt

@@ -131,6 +131,7 @@ set clock_max_skew        40.0
 set clock_sink_slew       60.0
 set clock_pad_cell       BUFx4_ASAP7_75t_L
 set setup_margin          10.0
+set slvt_recovery_slack   80.0
 set hold_margin            7.0
 
 # ================================================================

@@ -86,6 +86,7 @@ set clock_pad_cell       BUFx4_ASAP7_75t_L
 set sram_clock_lead       25.0
 set sram_gate_cell       ICGx5_ASAP7_75t_L
 set setup_margin          10.0
+set slvt_recovery_slack   80.0
 set hold_margin            7.0
 
 # ================================================================

@@ -102,6 +102,37 @@ proc add_clock_pad {} {
   return $buffer
 }
 
+# Swaps each combinational SLVT cell whose output pins' worst setup
+# slack exceeds the given slack to its LVT twin, and returns the count.
+proc slvt_recovery {slack} {
+  set db [ord::get_db]
+  set swapped 0
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match *_ASAP7_75t_SL [$master getName]] || [$master isSequential] || [$inst isDoNotTouch]} continue
+    set twin [$db findMaster [regsub {_SL$} [$master getName] {_L}]]
+    if {$twin eq "NULL"} continue
+    set worst ""
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]"]
+      set pin_slack [get_property $pin slack_max]
+      if {$pin_slack ne "" && ($worst eq "" || $pin_slack < $worst)} {
+        set worst $pin_slack
+      }
+    }
+    if {$worst ne "" && $worst > $slack} {
+      $inst swapMaster $twin
+      incr swapped
+    } else {
+      incr kept
+    }
+  }
+  puts [format "slvt recovery: %d cells back to LVT over %.0f ps of slack, %d kept" $swapped $slack $kept]
+  return $swapped
+}
+
 # Mean register latency at the leading corner, in ps
 proc clock_latency {} {
   return [mean_clock_arrival clk [string tolower $::corner]]
