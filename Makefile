@@ -17,7 +17,8 @@ LEVELS     := $(PARTITIONS) nlc_slice
 help:
 	@echo "make synth-LEVEL | floorplan-LEVEL | macros-LEVEL | pins-LEVEL | taps-LEVEL"
 	@echo "     pdn-LEVEL | place-LEVEL | cts-LEVEL | route-LEVEL | closure-LEVEL | final-LEVEL"
-	@echo "     gds-LEVEL | abstract-LEVEL | picture-LEVEL | early-LEVEL | flow | layout"
+	@echo "     gds-LEVEL | abstract-LEVEL | picture-LEVEL | picture-slice-full | early-LEVEL"
+	@echo "     flow | layout"
 	@echo "LEVEL is one of $(LEVELS); THREADS=$(THREADS)"
 
 flow: $(foreach level,$(LEVELS),picture-$(level))
@@ -226,6 +227,17 @@ $(BUILD)/%/final.png: $(BUILD)/%/6_final.odb flow/picture.py
 	  klayout -zz -rd defpath=$(BUILD)/$*/final/$*.def -rd out=$@ -r flow/picture.py
 
 picture-final-%: $(BUILD)/%/final.png
+	@true
+
+# The routed slice with each partition's own cells drawn in place
+PICTURE_DEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final/$(level).def)
+
+$(BUILD)/nlc_slice/final_full.png: $(BUILD)/nlc_slice/final/nlc_slice.def $(PICTURE_DEFS) flow/picture.py
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd defpath=$< -rd out=$@ -rd width=2000 \
+	  -rd partitions="$(foreach level,$(PARTITIONS),$(level)=$(BUILD)/$(level)/final/$(level).def)" \
+	  -r flow/picture.py
+
+picture-slice-full: $(BUILD)/nlc_slice/final_full.png
 	@true
 
 # ================================================================
