@@ -559,20 +559,45 @@ the south-edge clock pin of each partition and the leaf groups of every
 station. Every flop and SRAM clock pin of the slice is one sink population
 with one target latency.
 
-.. table:: Clock latency targets at SS
+.. table:: Clock latency targets at SS, midway between early and late arrival
 
    =====================================  ==============  ===========
    Point                                  Target (ps)     Tolerance
    =====================================  ==============  ===========
-   partition clock pin                    300             25
-   partition flops and SRAMs              500             25
-   station and east-strip flops           500             25
-   worst insertion, against 595           550
+   partition clock pin                    280             25
+   partition flops                        480             25
+   partition SRAMs                        455             25
+   station and east-strip flops           480             25
+   worst late insertion, against 595      550
    skew across both levels, against 100   100 at most
    =====================================  ==============  ===========
 
 A partition's own tree adds 200 ps from its pin, and its internal latency
-is given to the top tree builder as that pin's insertion delay.
+is given to the top tree builder as that pin's insertion delay. The
+targets count midway between the early and the late arrival, which the
+5% derates set apart. The plan's mean insertion of 500 ps counts the late
+arrival, about 5% above the midway figure, so the slice's own flops are
+aimed at 480 ps. Root buffers after the tree and after routing bring a
+tree that comes in more than 15 ps early up to its target.
+
+The tree is drawn below with its levels. The partitions' pins and the
+stations beside them branch from the trunk of the south channel, and the
+tree builder balances the pins against the stations by the partitions'
+200 ps. Inside a partition, the SRAM clock gates hang on the register tree
+one level above the leaves (7.3).
+
+.. code-block:: text
+
+   clk port (east edge, south channel)
+    +- root buffers (BUFx4, one for each 23 ps short of the target)
+       +- root BUFx12f
+          +- south-channel trunk, BUFx12f/BUFx8 levels
+             +- channel branch c0 .. c3, east strip
+             |   +- leaf buffers -> station and strip flops    480 ps
+             +- partition clock pin (lane 0..3, window)      280 ps
+                 +- partition root buffers and tree
+                    +- leaf buffers -> partition flops        480 ps
+                    +- leaf input net -> ICGx5 -> SRAM clk    455 ps
 
 7.2 Clock gates
 ---------------
@@ -624,6 +649,57 @@ the LLR stages, the south-channel link stages and the output register,
 stay on the free-running clock. The link stages carry a word on about one
 cycle in six, but their valid bits change on about one cycle in three,
 which leaves too few idle edges to pay for a gate.
+
+7.3 SRAM clocks
+---------------
+
+An SRAM's address, data and enable pins need 50 ps of hold at every
+corner, and its registers launch near the mean register arrival. Each
+SRAM's clock gate is therefore taken off the tree before it is built,
+sized up to ICGx5 (the smallest gate adds about 160 ps at SS into the
+SRAM's 25 fF clock pin, ICGx5 about 65 ps), placed beside the SRAM's clock
+pin and hung on the register tree at the net whose arrival at the pin
+comes nearest a target 25 ps ahead of the mean register arrival at SS.
+That is about 15 ps at FF, and with the registers' clock-to-output it
+meets most of the 50 ps hold time without buffers. The tree stage tries
+the input nets of the nearest leaf buffer and of up to three buffers
+above it and logs each arrival and the choice.
+
+7.4 Hold repair margin
+----------------------
+
+The flow repairs hold to a margin of 7 ps above the 8 ps hold
+uncertainty, at the tree and routing stages and in the closure stage. The
+margin covers the difference between the flow's extraction and the
+sign-off's, which is the only material difference between the two
+timings. On the 300 worst hold endpoints of each level of run
+release-1.2 at FF, the sign-off read at most 1.12 ps less slack than the
+flow, 0.3 ps less on average. With the sign-off's parasitics read into the
+flow's timer, the two agreed within 0.2 ps on the slice and the window and
+within 1.1 ps on the lane. The shortfall grows with the length of the
+path and reached 1.6 ps on endpoints within 5 ps above the margin. A hold
+slack of 5 ps at sign-off plus that 1.6 ps, rounded up, gives 7 ps. Flat
+timing of the slice reads the same parasitics as the flow and gave the
+same slack on every endpoint inside a level. An endpoint behind a
+partition's scan or symbol input read up to 7.4 ps less flat than in the
+partition's own timing, and the slice's closure repairs those pins
+through the partition's model. Hold at SS has over 20 ps everywhere.
+
+Setup is repaired with ``scan_en`` held at 0, since shift runs at 10 ns,
+and only the cells of failing paths are changed. Hold is repaired with
+``scan_en`` free, so that shift paths get it too.
+
+7.5 Scan order
+--------------
+
+Scan chains are stitched by location after placement, and the tree stage
+stitches each chain again once the tree exists. A chain keeps its flops,
+its ports and its length, and within it the flops of one leaf buffer
+follow each other. Leaves are visited in a short tour from the chain's
+``scan_in`` to its ``scan_out``, and flops within a leaf by nearest
+neighbour. A chain then crosses from one leaf to another exactly once
+fewer than it has leaves, and only those links see the skew of two
+leaves as hold time.
 
 8 Floorplan
 ===========
@@ -944,6 +1020,7 @@ which is also where the neighbouring slices' balanced clocks arrive.
    Path                                            Budget (ps)
    ==============================================  ===========
    station side of a partition port                250
+   station's earliest arrival at a partition input 7.4 (minimum)
    registered partition port, inside               704.6
    lane feedthrough, input pin to output pin       454.6
    window partition ``sym_`` inputs, outside       450
@@ -955,5 +1032,12 @@ which is also where the neighbouring slices' balanced clocks arrive.
    ==============================================  ===========
 
 The registered inside share is 984.6 - 30 - 250 ps, and a feedthrough
-keeps 984.6 - 30 - 2 x 250 ps. The window's symbol budget is the slice's
+keeps 984.6 - 30 - 2 x 250 ps. The minimum input delay of a partition's
+data inputs is a station's clock-to-output at FF with the early derate
+(SDFHx1 CLK to QN, 27.4 ps) less the planned skew of 20 ps by which a
+station may be clocked ahead of the partition's mean register arrival at
+FF. In run release-1.2 the stations lay at most 15.4 ps ahead at FF (c0
+against the window partition). Outputs keep a minimum of zero, and the
+slice repairs the stations' own hold on its real clock arrivals. Flat
+timing at FF across both levels checks every such port. The window's symbol budget is the slice's
 390 ps plus 60 ps for the pins across the west margin.
