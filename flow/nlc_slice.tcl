@@ -106,7 +106,7 @@ set sram_row          {}
 # south channel's flops join the chain of the nearest channel.
 set scan_cuts         {u_lane0 u_lane1 u_lane2 u_lane3}
 
-# Each station's registers are held to its channel.
+# Every cell of a station must lie in its channel after placement.
 #
 #   station  west      east
 set station_channels {

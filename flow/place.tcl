@@ -177,39 +177,39 @@ foreach inst [$block getInsts] {
 # Timing-driven placement and repair
 # ================================================================
 
-# The flow leaves scan_en free while it repairs, so that it gets a
-# buffer tree; sign-off's functional mode holds it low again below.
-unset_case_analysis [get_ports scan_en]
-
+# scan_en stays low through the timing-driven placement and is freed
+# for the repair below, which gives it a buffer tree. Freed during
+# placement, it became the most critical net, and the placer's own
+# repair built its tree from a half-spread placement, with trunk
+# buffers over a lane that pulled a station register's SE pin out of
+# its channel.
+set_case_analysis 0 [get_ports scan_en]
 global_placement -timing_driven -density $place_density
 
-# A station's registers belong in the channel between the partitions
-# that they join. The timing-driven placement left one readback
-# register of c0 in c1, across a lane, where its chain and its repair
-# buffers then held it; a register outside its channel is moved to the
-# nearest point inside before repair and legalization.
-if {[info exists station_channels]} {
-  foreach {station west east} $station_channels {
-    set low  [[[$block findInst $west] getBBox] xMax]
-    set high [[[$block findInst $east] getBBox] xMin]
-    set moved 0
-    foreach inst [$block getInsts] {
-      if {![string match $station.* [$inst getName]]} continue
-      lassign [$inst getLocation] x y
-      set width [[$inst getMaster] getWidth]
-      if {$x >= $low && $x + $width <= $high} continue
-      $inst setLocation [expr {min(max($x, $low), $high - $width)}] $y
-      incr moved
-      puts "station $station: [$inst getName] moved from x [ord::dbu_to_microns $x] into its channel"
-    }
-    puts "station $station: $moved cells moved into the channel between $west and $east"
-  }
-}
-
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+
+# Station registers inside their channels
+if {[info exists station_channels]} {
+  set strays {}
+  foreach {station west east} $station_channels {
+    set low  [[[$block findInst $west] getBBox] xMax]
+    set high [[[$block findInst $east] getBBox] xMin]
+    foreach inst [$block getInsts] {
+      if {![string match $station.* [$inst getName]]} continue
+      set box [$inst getBBox]
+      if {[$box xMin] < $low || [$box xMax] > $high} {
+        lappend strays "[$inst getName] at x [ord::dbu_to_microns [$box xMin]]"
+      }
+    }
+  }
+  if {[llength $strays]} {
+    error "place: [llength $strays] station cells outside their channels: [join [lrange $strays 0 9] {, }]"
+  }
+}
 
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
