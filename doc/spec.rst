@@ -686,8 +686,12 @@ partition's own timing, and the slice's closure repairs those pins
 through the partition's model. Hold at SS has over 20 ps everywhere.
 
 Setup is repaired with ``scan_en`` held at 0, since shift runs at 10 ns,
-and only the cells of failing paths are changed. Hold is repaired with
-``scan_en`` free, so that shift paths get it too.
+and hold with ``scan_en`` free, so that shift paths get it too. After each
+setup repair, every combinational SLVT cell whose worst path keeps over
+80 ps of setup slack goes back to its LVT twin, which holds the SLVT share
+well under 35% and saves leakage. The lane aims its setup repair at 25 ps
+rather than 10 ps, since its worst paths, in the class sums and the
+correction, leave the routing stage near the repair's aim.
 
 7.5 Scan order
 --------------

@@ -217,10 +217,10 @@ file mkdir $reports
 estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+repair_timing -setup -setup_margin $setup_margin
 slvt_recovery $slvt_recovery_slack
 if {[worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+  repair_timing -setup -setup_margin $setup_margin
 }
 unset_case_analysis [get_ports scan_en]
 report_checks -path_delay min -group_path_count 5 \

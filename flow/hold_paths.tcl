@@ -44,7 +44,11 @@ if {$stage eq "cts"} {
   global_route -start_incremental
   repair_design
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $setup_margin {*}$setup_options
+  repair_timing -setup -setup_margin $setup_margin
+  slvt_recovery $slvt_recovery_slack
+  if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
   unset_case_analysis [get_ports scan_en]
   detailed_placement
   global_route -end_incremental

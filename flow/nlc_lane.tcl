@@ -59,10 +59,8 @@ set scan_cuts         {}
 # Repair
 # ================================================================
 
-# The lane's setup repair changes only the cells of failing paths, and
-# aims 10 ps further to make up for the slack that sizing in bulk left
-# on every path. Sized in bulk, about 9,000 cells of paths that met
-# went to SLVT, and the lane's share went over 35% once it carried
-# fewer hold buffers.
-set setup_failing_only 1
-set setup_margin      20.0
+# The lane's worst setup paths, in the class sums and the correction,
+# come out of the routing stage near the repair's aim, so the lane aims
+# 15 ps further than the other levels. The SLVT cells that this costs
+# on paths with slack to spare go back to LVT after each setup repair.
+set setup_margin 25.0

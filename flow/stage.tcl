@@ -13,7 +13,6 @@ source flow/$level.tcl
 
 # Options that only the layout tool in use takes, set by its hooks
 set tree_options {}
-set setup_options {}
 set hold_options {}
 if {[info exists ::env(LAYOUT_HOOKS)]} {
   source $::env(LAYOUT_HOOKS)
