@@ -18,17 +18,8 @@ set tree_options [list \
   -max_sink_slew $clock_sink_slew]
 
 # ================================================================
-# Setup and hold repair
+# Hold repair
 # ================================================================
-
-# Before detailed routing laypnr's setup repair sizes every cell
-# together, and at a lane it swapped about 9,000 cells of paths that
-# met to SLVT, which took the lane over its SLVT share. A level that
-# sets setup_failing_only gets -few_cells, which changes only the
-# cells of failing paths.
-if {[info exists setup_failing_only] && $setup_failing_only} {
-  set setup_options [list -few_cells]
-}
 
 # laypnr's hold repair also pads endpoints that meet the margin
 # narrowly where their slack depends on wires, and at the slice it
