@@ -231,13 +231,15 @@ between loads.
    ===============================  ================================  ===================================
    Registers                        Clock enable                      Held while the bus is idle
    ===============================  ================================  ===================================
-   station readback (rb)            valid at the input or output      valid = 0, fields of last readback
+   station readback (rb)            valid at the input or output      valid = 0, fields at the input one
+                                                                      edge after the last readback
    lane readback register           read stage valid                  valid = 0, fields of last readback
    lane read stage                  link input register valid         stamp, decision of the last read
    lane link input (tag, decision)  decision word for the lane        the last such word
    station parameters (par)         input differs from register       the current values
    lane L7 and L10 parameters       input differs from register       the current values
    lane SRAMs (3)                   SRAM access (ce)                  last word read on the output
-   link FIFO entry (8)              entry at write pointer, not full  the word last written
+   link FIFO entry (8)              entry at write pointer, not full  a written entry its word; the free
+                                                                      entry follows ``dec_data``
    dispatch register                word popped                       the last word dispatched
    ===============================  ================================  ===================================

@@ -252,7 +252,11 @@ after it, so both hold the last such word while the link is idle. The lane's
 ``rb_in`` (a feedthrough). A readback that lane j loads at edge e+2 enters
 the window partition's readback input register at edge e+4+j, so the
 readback captured there at edge a was read from lane j's SRAMs at edge
-a-3-j.
+a-3-j. A decision word reaches lane j one edge after lane j+1, since the
+link runs west through one south-channel stage a lane, so every readback
+reaches the window partition at the same number of edges after dispatch
+whatever its lane. Two readbacks therefore never meet at a lane's
+``rb_out``, since the link dispatches at most one word an edge.
 
 An entry not written since reset gives an undefined payload, stale bit and
 no-train bit. The LMS engine never trains on such an entry: its warm-up
@@ -423,7 +427,8 @@ A station's parameter registers are clocked only when the bus differs from
 what they hold. Its readback register is clocked at an edge where the
 valid bit is set at its input or at its output, so it takes each readback
 and, one edge later, the cleared valid bit. Between readbacks it holds
-valid = 0 and the fields of the last readback. The window and soft-symbol
+valid = 0 and the fields that stood at its input at that later edge,
+which no receiver reads without the valid bit. The window and soft-symbol
 registers change in almost every cycle and are not gated.
 
 5.2 Link interface
@@ -577,7 +582,10 @@ is given to the top tree builder as that pin's insertion delay. The
 targets count midway between the early and the late arrival, which the
 5% derates set apart. The plan's mean insertion of 500 ps counts the late
 arrival, about 5% above the midway figure, so the slice's own flops are
-aimed at 480 ps. Root buffers after the tree and after routing bring a
+aimed at 480 ps. Insertion and skew are read in flat timing over every
+flop and SRAM clock pin of both levels: insertion is the latest late
+arrival, and skew the spread of the late arrivals, with the spread of
+the latest late against the earliest early arrival given beside it. Root buffers after the tree and after routing bring a
 tree that comes in more than 15 ps early up to its target.
 
 The tree is drawn below with its levels. The partitions' pins and the
@@ -630,8 +638,10 @@ new data on far fewer than one cycle in four on the bench workload.
    Gate                 Enable                            Flops       Held while idle
    ===================  ================================  ==========  ====================================
    station parameters   bus differs from register         99 (x4)     current parameter values
-   station readback     valid bit at input or output      187 (x4)    valid = 0, fields of last readback
-   link FIFO entry      entry at write pointer, not full  32 (x8)     the word last written to the entry
+   station readback     valid bit at input or output      187 (x4)    valid = 0, input fields of the edge
+                                                                      after the last readback
+   link FIFO entry      entry at write pointer, not full  32 (x8)     a written entry its word; the free
+                                                                      entry follows ``dec_data``
    dispatch register    word popped                       32          the last word dispatched
    ===================  ================================  ==========  ====================================
 
@@ -1024,7 +1034,7 @@ which is also where the neighbouring slices' balanced clocks arrive.
    Path                                            Budget (ps)
    ==============================================  ===========
    station side of a partition port                250
-   station's earliest arrival at a partition input 7.4 (minimum)
+   station data at a partition input, earliest     7.4 (minimum)
    registered partition port, inside               704.6
    lane feedthrough, input pin to output pin       454.6
    window partition ``sym_`` inputs, outside       450
@@ -1036,12 +1046,15 @@ which is also where the neighbouring slices' balanced clocks arrive.
    ==============================================  ===========
 
 The registered inside share is 984.6 - 30 - 250 ps, and a feedthrough
-keeps 984.6 - 30 - 2 x 250 ps. The minimum input delay of a partition's
-data inputs is a station's clock-to-output at FF with the early derate
+keeps 984.6 - 30 - 2 x 250 ps. The minimum input delay of the partition
+inputs that a top-level register drives (every data input of a lane, and
+``rb_in``, ``dl_`` and ``rst_n`` of the window partition) is a station's
+clock-to-output at FF with the early derate
 (SDFHx1 CLK to QN, 27.4 ps) less the planned skew of 20 ps by which a
 station may be clocked ahead of the partition's mean register arrival at
 FF. In run release-1.2 the stations lay at most 15.4 ps ahead at FF (c0
-against the window partition). Outputs keep a minimum of zero, and the
+against the window partition). The window's symbol inputs and every scan
+input keep a minimum of zero. Outputs keep a minimum of zero, and the
 slice repairs the stations' own hold on its real clock arrivals. Flat
 timing at FF across both levels checks every such port. The window's symbol budget is the slice's
 390 ps plus 60 ps for the pins across the west margin.
