@@ -33,8 +33,9 @@ SRAM = re.compile(r"^fakeram")
 STATION = re.compile(r"^u_(c\d|c\d_llr|s\d)\.")
 EAST = re.compile(r"^u_east\.")
 
-# Repair settings that the flow uses at every level
-HOLD_MARGIN = 10.0
+# Repair settings of the flow. The hold margin is read from the level's
+# settings for each level (flow_hold_margin).
+HOLD_MARGIN = None
 UNCERTAINTY = 8.0
 EARLY, LATE = 0.95, 1.05
 
@@ -448,7 +449,23 @@ PROBE_GROUPS = {
 }
 
 
+def flow_hold_margin(level):
+    """The hold margin of a level's settings, or of the partition settings that it sources."""
+    setting = re.compile(r"^set\s+hold_margin\s+([\d.]+)\s*$", re.M)
+    path = os.path.join("flow", f"{level}.tcl")
+    text = read_text(path)
+    found = setting.findall(text)
+    if not found and re.search(r"^source\s+flow/partition\.tcl", text, re.M):
+        path = os.path.join("flow", "partition.tcl")
+        found = setting.findall(read_text(path))
+    if len(found) != 1:
+        raise Unreadable(f"{path}: {len(found)} settings of hold_margin for {level}, not one")
+    return float(found[0])
+
+
 def level_report(level, args, outputs, sizes, lines):
+    global HOLD_MARGIN
+    HOLD_MARGIN = flow_hold_margin(level)
     folder = os.path.join(args.build, level)
     probe = os.path.join(args.probe, level, "hold_paths")
     top = level not in PARTITIONS
