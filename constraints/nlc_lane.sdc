@@ -75,10 +75,11 @@ set_load 4.0 [all_outputs]
 # clock-to-output (SDFHx1 CLK to QN, 28.8 ps at the least slew and load,
 # 27.4 ps with the early derate) less the planned clock skew, since the
 # station may be clocked up to 20 ps ahead of this partition's mean
-# register arrival. The channel wire adds nothing that counts. Outputs
-# keep a minimum of zero, and the slice pads the stations' own hold.
+# register arrival, and the result is rounded down to whole ps. The
+# channel wire adds nothing that counts. Outputs keep a minimum of
+# zero, and the slice pads the stations' own hold.
 #
-#   station minimum        27.4 - 20.0                  = 7.4
+#   station minimum        27.4 - 20.0 = 7.4, taken as    7.0
 #
 # Scan ports come from the slice's east edge. In shift mode the
 # slice keeps 4.0 ns outside and the top 1.0 ns for its wiring. In
@@ -91,7 +92,7 @@ set data_inputs  [get_ports {win_*_in* soft_in* par_*_in* llr_in* rb_in* dl_* la
 set data_outputs [get_ports {win_*_out* soft_out* par_*_out* llr_out* rb_out*}]
 
 set station_share 250.0
-set station_min   7.4
+set station_min   7.0
 set scan_share    [dict get {func 600.0 shift 5000.0} $mode]
 
 source /opt/signoff/sdc.tcl

@@ -1034,7 +1034,7 @@ which is also where the neighbouring slices' balanced clocks arrive.
    Path                                            Budget (ps)
    ==============================================  ===========
    station side of a partition port                250
-   station data at a partition input, earliest     7.4 (minimum)
+   station data at a partition input, earliest     7 (minimum)
    registered partition port, inside               704.6
    lane feedthrough, input pin to output pin       454.6
    window partition ``sym_`` inputs, outside       450
@@ -1052,9 +1052,12 @@ inputs that a top-level register drives (every data input of a lane, and
 clock-to-output at FF with the early derate
 (SDFHx1 CLK to QN, 27.4 ps) less the planned skew of 20 ps by which a
 station may be clocked ahead of the partition's mean register arrival at
-FF. In run release-1.2 the stations lay at most 15.4 ps ahead at FF (c0
+FF, rounded down to 7 ps. The sign-off configurations state the same
+minimum for these ports. In run release-1.2 the stations lay at most 15.4 ps ahead at FF (c0
 against the window partition). The window's symbol inputs and every scan
 input keep a minimum of zero. Outputs keep a minimum of zero, and the
 slice repairs the stations' own hold on its real clock arrivals. Flat
-timing at FF across both levels checks every such port. The window's symbol budget is the slice's
-390 ps plus 60 ps for the pins across the west margin.
+timing at FF across both levels checks every such port.
+
+The window's symbol budget is the slice's 390 ps plus 60 ps for the pins
+across the west margin.

@@ -28,9 +28,12 @@ output_ns = [0.0, 5.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4.0
 
+# Every other input is driven by a register of the slice, whose
+# earliest arrival is the 7 ps minimum of the specification's port
+# budgets (a station's clock-to-output at FF less the planned skew).
 [[timing.port]]
 name      = ["*"]
-input_ns  = [0.0, 0.25]
+input_ns  = [0.007, 0.25]
 output_ns = [0.0, 0.25]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 4.0
