@@ -35,14 +35,16 @@ step lock signoff lock
 # partitions are tested where they stand. The three runs go side by
 # side, since each spends most of its time building the bench.
 # Coverage is judged over the whole RTL at the slice, whose bench
-# reaches every module.
+# reaches every module, and the slice's run, the longest, gets more jobs.
 for level in nlc_slice nlc_lane nlc_window; do
   checks=lock,design,bench,mutants
+  jobs=4
   if [ "$level" = nlc_slice ]; then
     checks=lock,design,bench,coverage,mutants
+    jobs=6
   fi
   signoff run "signoff/$level.toml" --only "${CI_FUNCTION:-$checks}" \
-    -j 4 --out "$out/function-$level" >"$out/function-$level.run" 2>&1 &
+    -j $jobs --out "$out/function-$level" >"$out/function-$level.run" 2>&1 &
   eval "pid_$level=\$!"
 done
 finish() {
@@ -55,13 +57,20 @@ for level in nlc_slice nlc_lane nlc_window; do
   eval "step function-$level finish \$pid_$level $out/function-$level.run"
 done
 
-# Flow through global placement, then equivalence of the placed lane
+# Flow through global placement
 step flow make flow THREADS="$threads"
-step equivalence-nlc_lane make equivalence-nlc_lane THREADS="$threads"
 
-# Constraints and taps of every placed level
+# Equivalence of the placed lane, and the constraints and taps of every
+# placed level, side by side
+make equivalence-nlc_lane THREADS="$threads" >"$out/equivalence-nlc_lane.run" 2>&1 &
+pid_equivalence=$!
 for level in nlc_lane nlc_window nlc_slice; do
-  step "early-$level" make "early-$level" THREADS="$threads"
+  make "early-$level" THREADS=3 >"$out/early-$level.run" 2>&1 &
+  eval "pid_early_$level=\$!"
+done
+step equivalence-nlc_lane finish $pid_equivalence "$out/equivalence-nlc_lane.run"
+for level in nlc_lane nlc_window nlc_slice; do
+  eval "step early-$level finish \$pid_early_$level $out/early-$level.run"
 done
 
 # Floorplan and scan targets
