@@ -607,6 +607,20 @@ def trace_forward(layout, net):
     return ends, cells
 
 
+def trace_paths(layout, net):
+    """Loads reached from a net through buffers and inverters, each with the cells on its own path."""
+    ends = []
+    stack = [(net, [])]
+    while stack:
+        net, path = stack.pop()
+        for cell, pin in layout.loads(net):
+            if cell != "PIN" and layout.kind(cell) == "logic" and REPEATER.match(layout.master(cell)):
+                stack.extend((output, path + [cell]) for output in layout.outputs(cell))
+            else:
+                ends.append((cell, pin, path))
+    return ends
+
+
 def trace_cone(layout, net):
     """Partition pins and registers behind a net through logic, with the cells passed."""
     sources = set()
@@ -688,14 +702,20 @@ def check_stations(top, plan, lane_rows, station_rows, riser_rows, report):
             stations.add(cell)
         found[f"c{channel}"][bus] += 1
 
+        # Cells are counted on the paths to the next partition's pins
+        # alone, since a station register can also end a scan chain,
+        # whose wire to the scan_out port has repeaters of its own.
         outputs = top.outputs(cell)
         ends, after = trace_forward(top, outputs[0]) if outputs else ([], [])
         target = column - 1 if westward else column + 1
         if 0 <= target < len(plan.instances):
             wanted = plan.instances[target]
-            if not any(end == wanted and port_field(end_pin)[0] == field
-                       for end, end_pin in ends):
+            paths = [path for end, end_pin, path in trace_paths(top, outputs[0])
+                     if end == wanted and port_field(end_pin)[0] == field]
+            if not paths:
                 faults.append(f"{cell} does not reach {wanted} {field}")
+            else:
+                after = max(paths, key=len)
         cells[bus].append(len(before) + len(after))
         nets = [top.cell_nets[cell]["D"]] + outputs
         for passed in before + after:
