@@ -70,6 +70,13 @@ placed cells with taps and the tree excluded; area is standard-cell area.
    rel-1.2    nlc_window  sign-off     +44.4    0.0      +9.6    n/a         0      14,814    2,213.2
    rel-1.2    nlc_slice   sign-off     +60.7    0.0      +9.4    n/a         0      15,075    2,271.6
    rel-1.2    nlc_slice   flat timing  +33.2    0.0      +10.0   n/a         n/a    n/a       n/a
+   r13-a      nlc_lane    closure      +30.3    0.0      +7.3    0           0      30,646    4,286.8
+   r13-a      nlc_window  closure      +39.7    0.0      +7.0    0           0      13,825    2,141.0
+   r13-a      nlc_slice   closure      +62.6    0.0      +7.2    0           0      12,368    2,103.8
+   r13-a      nlc_lane    sign-off     +42.1    0.0      +6.2    n/a         0      30,646    4,286.8
+   r13-a      nlc_window  sign-off     +49.1    0.0      +6.6    n/a         0      13,825    2,141.0
+   r13-a      nlc_slice   sign-off     +65.7    0.0      +5.7    n/a         0      12,368    2,103.8
+   r13-a      nlc_slice   flat timing  +30.5    0.0      +7.3    n/a         n/a    n/a       n/a
    =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
@@ -121,5 +128,7 @@ two ECO configurations, and run release-1.1b wrote the whole file again
 unchanged. Run release-1.1c changed the four rows of nlc_window_eco1
 that the hold buffers move (cell area, hold slack, power, wire length).
 Run release-1.2 wrote the rows of the three levels again for the new
-layouts, and the rows of the ECO configurations were taken out. runs/excerpts/ holds the check lines of each whole sign-off
+layouts, and the rows of the ECO configurations were taken out. Run r13-a
+wrote the rows of the lane and the window in its make signoff and the
+slice's in its second whole run of the slice on the same build. runs/excerpts/ holds the check lines of each whole sign-off
 run.
