@@ -18,7 +18,10 @@ checked against the plan, and the plan and this specification were fixed
 before the RTL was written. Later architecture changes add rows. The
 outline of release 1.2 (rows R17 to R23) was reviewed the same way, from
 the requirements and the changed sections 8 and 9 of the specification
-alone.
+alone. The clock gates, the clock tree targets and the port budgets of
+release 1.3 (rows R24 to R35) were reviewed from the requirements, the
+changed sections 3.5 to 3.7, 4.6, 5.1, 7 and 11 of the specification and
+the change to the interface document alone.
 
 2 Findings
 ==========
@@ -290,3 +293,132 @@ fix, and the test or run that shows the fix.
      - none
      - None.
      - Floorplan check; clock insertion and skew of flat timing.
+   * - R24
+     - A readback leaves station c1: c1 loads it at edge e+3, and its own
+       valid bit opens the gate once more at e+4, when it loads valid = 0
+       with the fields then at its input, not those of the readback. The
+       documents said that a station holds the fields of the last
+       readback. The free link FIFO entry loads ``dec_data`` at every edge
+       and so follows the link, not the word last written.
+     - low
+     - The specification (sections 5.1 and 7.2) and the interface document
+       (section 5.3) now state the fields at the input one edge after the
+       last readback, and that the free entry follows ``dec_data``. No
+       receiver reads a field without the valid bit, so the function is
+       unchanged. Gating the fields by the input valid alone, which would
+       clock them once a readback instead of twice, was not done.
+     - Bench at the slice (every test passes, 25 cycles, spread 0) and the
+       equivalence of RTL and netlist, run r13-a.
+   * - R25
+     - Two readbacks meet at lane 0's ``rb_out`` and one is lost if a word
+       for lane 1 and a word for lane 0 are dispatched one cycle apart and
+       reach their lanes with equal latency.
+     - none
+     - The case holds: the link runs west through one south-channel stage
+       a lane (u_s3 to u_s0), so lane j gets a word one edge after lane
+       j+1, and every readback reaches the window partition at the same
+       number of edges after dispatch. Section 3.7 now says so.
+     - Bench tests link and gaps at the slice, run r13-a.
+   * - R26
+     - A push into a full link FIFO in the cycle of a pop would be lost if
+       ``dec_ready`` were "not full or pop", since the entry gates decode
+       the registered count.
+     - none
+     - The case holds: ``dec_ready`` after an edge is 1 only when the FIFO
+       holds at most 7 words after it (section 5.2), so no word is offered
+       to a full FIFO.
+     - Bench test link at the slice, run r13-a.
+   * - R27
+     - The change-of-value compares of the stations and of the lane's L7 and
+       L10 registers lie between a partition pin and a gate enable, which is
+       checked against the gate's earlier clock; the estimate puts the path
+       at 160 to 240 ps of the 250 ps station share.
+     - low
+     - No change. The sign-off times every gate enable as a clock-gating
+       check at every corner, with the partitions' port budgets and in the
+       slice's own run, and every level meets setup.
+     - Sign-off slack check at every level, run r13-a (setup at SS
+       lane +42.1 ps, window +49.1 ps, slice +65.7 ps).
+   * - R28
+     - A mutant that forces a change-of-value enable to 1 changes no output,
+       so it survives every functional test, and a stuck-at-1 fault on the
+       compare is redundant in scan capture.
+     - low
+     - Open. Killing such mutants needs assertions on the gates' activity in
+       the testbench, which is locked; the sign-off's mutant bars are met
+       at every level as before (lane 27 of 30 and 14 of 20 in control,
+       slice 29 of 30 and 17 of 20). Listed as a weakness in the README.
+     - Mutant check at every level, run r13-a.
+   * - R29
+     - A gated register whose enable reads its own output (station readback
+       valid, the change-of-value registers) stays X in a netlist
+       simulation whose flop model keeps X on a clock edge from 0 to X,
+       since an X output gives an X enable and an X gated clock.
+     - medium
+     - Not changed. In the RTL and in the sign-off's netlist simulation the
+       edge from 0 to X loads the register, and both pass: the four-state
+       reset simulation of the RTL and the gate-level bench at every level.
+       A netlist simulator with a more pessimistic flop model was not
+       tried; ORing the reset into these enables would remove the case and
+       is listed as a weakness.
+     - Four-state reset simulation (xcheck) and the sign-off's gate-level
+       simulation at every level, run r13-a.
+   * - R30
+     - If the window partition's parameter delay stages were enabled by a
+       write strobe that reset clears, a reset during an update would leave
+       the later stages, the stations and the lanes on the old value.
+     - none
+     - The case holds: the delay stages load on a change of value of the
+       stage before them (nlc_window_delay), so the delay line is exact
+       from the first edge after reset.
+     - Bench test reset at the slice, run r13-a.
+   * - R31
+     - The 7 ps minimum input delay rests on a station leading its
+       partition's mean register arrival by at most 20 ps at FF; the clock
+       plan's tolerances and the early derate allow more, and a faster
+       station flop would shorten the clock-to-output.
+     - medium
+     - The minimum stays, and flat timing at FF across both levels checks
+       every partition input with the real clock arrivals and the real
+       station cells. In run r13-a the earliest station flop led its
+       partition's mean register arrival by at most 12.7 ps at FF (c0
+       against the window partition). A check in the tree stage that
+       fails on a larger lead was not added, and is listed as a weakness.
+     - Flat timing at FF, run r13-a (hold +7.26 ps at FF).
+   * - R32
+     - The 7 ps rule of section 11 seemed to cover the window's symbol
+       inputs and the scan inputs, which no station drives.
+     - low
+     - The constraints never applied it there: only the inputs that the
+       slice's registers drive take the minimum, and the symbol and scan
+       inputs keep zero. Section 11 now says so.
+     - The sign-off's constraint check at both partitions, run r13-a.
+   * - R33
+     - The tolerances of section 7.1 allow 75 ps of midway spread, 122 ps
+       of latest late against earliest early arrival, against a skew limit
+       of 100 ps whose measure was not stated.
+     - low
+     - Section 7.1 now states the measure: the spread of the late arrivals
+       over every flop and SRAM clock pin of both levels in flat timing,
+       with the late-against-early spread beside it.
+     - Flat timing, run r13-a (skew 62.1 ps at SS, insertion 543.5 ps).
+   * - R34
+     - The SRAM hold sum of section 7.3 leaves out the 8 ps uncertainty and
+       the 7 ps margin, so about 23 ps would be short on every SRAM input
+       pin, and the tap is chosen at SS only.
+     - low
+     - No change to the plan. The tree stage logs each SRAM's arrival at
+       its chosen tap, and the routed lane needs 86 hold buffers on 82 SRAM
+       input pins, against 844 on 207 in release 1.2.
+     - Hold causes of run r13-a.
+   * - R35
+     - The 7 ps margin rests on the correlation of release 1.2, which had
+       no gated clocks; a gated clock path or an SRAM pin behind its gate
+       might correlate worse.
+     - low
+     - Measured again on the gated build: the closure stage's worst hold
+       at FF against the sign-off's is 7.26 against 6.20 ps at the lane,
+       7.01 against 6.62 ps at the window and 7.24 against 5.72 ps at the
+       slice. The largest shortfall, 1.52 ps, lies within the 1.6 ps
+       allowance, and every level keeps at least 5 ps.
+     - Closure stage and sign-off slack check, run r13-a.

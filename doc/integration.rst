@@ -689,3 +689,39 @@ For the chip, the changes are these.
   GDS, the abstract with its new size and east pin positions, the timing
   models of both modes at SS, TT and FF, both netlists, the SPEF of every
   level, the resolved constraints and the partition views.
+
+14 Changes in release 1.3
+=========================
+
+Release 1.3 keeps the function, the ports and the outline of release 1.2
+and lays every level out again. Its changes recover power and the hold
+buffers that the flow added at their causes (specification, sections 7.2
+to 7.5 and 11). The figures below come from run r13-a, the development
+run of release 1.3; release 1.2 stays the current release until release
+1.3 is signed off.
+
+* Clock gates. Each lane SRAM's clock, the stations' readback and
+  parameter registers, the lanes' parameter, link and read registers and
+  the link FIFO's entries are clocked through the integrated clock gate
+  wrapper, whose test enable is ``scan_en``. Function and cycle timing at
+  the ports are unchanged. The interface document (section 5.3) states
+  what each gated register holds while its bus is idle.
+* Scan. The chain count of 45, the ports of each chain and the chain
+  lengths are unchanged. The order inside every chain follows the clock
+  tree's leaves, so the flops of a chain and the polarity of ``scan_out``
+  must be taken from the new netlists, and the tester's patterns must be
+  generated again.
+* Clock. The slice's own flops aim at 480 ps midway at SS instead of
+  500 ps, and the SRAM clocks 25 ps ahead of the lane's registers. In
+  flat timing of run r13-a the mean late arrival over the 19,177 sinks
+  is 524.8 ps at SS and 315.8 ps at FF (535.8 ps and 321.4 ps in release
+  1.2), the latest 543.5 ps at SS, and the skew 62.1 ps at SS. The
+  neighbours' clocks must follow the new mean (section 3).
+* Port budgets. The slice's own budgets (section 5) are unchanged. Inside,
+  the partitions' data inputs that the slice's registers drive have a
+  minimum input delay of 7 ps, which their timing views carry.
+* Power. At TT on the bench workload the slice draws about 107.5 mW
+  without the SRAM addition of the limits, against 141.2 mW in release
+  1.2; about 29 mW of the saving is the SRAM clock gates, an estimate that
+  rests on the SRAM view, which charges clock energy on every edge.
+* Every hand-off file of section 11.1 is new and must be taken again.
