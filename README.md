@@ -69,6 +69,74 @@ for the drop along the partition pins.
 | Hold buffers | none set | lane 2,473, window 1,607, top 2,819 (732 in c0) by the repairs, and 9, 9 and 117 by the closure stage; their causes in run release-1.2, section 5 | release-1.2 |
 | Power at TT on the bench workload | none set | lane 35.12 mW (30.62 without the 1.5 mW a SRAM that the limits add), window 6.77 mW, slice 160.3 mW with the partitions at their stated power (141.2 without any addition) | release-1.2 |
 
+## Release 1.3 in progress
+
+This commit holds the sources of release 1.3, which is not yet signed
+off; release 1.2 above stays the current release. Release 1.3 keeps the
+function, the ports and the outline and recovers power and hold buffers
+at their causes: clock gates on the SRAMs, the readback chain, the
+parameter bus and the link FIFO (specification, section 7.2), SRAM clocks
+planned 25 ps ahead of their registers (7.3), a hold repair margin of
+7 ps derived from the flow's correlation with the sign-off (7.4), hold
+repaired on the routed wires at endpoints under the margin only, scan
+chains ordered by clock leaf (7.5), a 7 ps minimum input delay at the
+partitions' inputs that the slice's registers drive (11) and the slice's
+flops at 480 ps (7.1). The RTL changed for the clock gates alone, and the
+bench is still locked.
+
+Run r13-a (its record is in runs/) ran `make signoff` on commit 37de0f3 from an
+empty build folder: nlc_lane and nlc_window end in SIGNOFF PASS, and
+nlc_slice failed its fault check, whose clean pass of the project's own
+checks stopped on a miscount of the bus plan check (fixed in e051beb).
+On the same build, a second whole run of nlc_slice ends in SIGNOFF PASS (30 checks, faults 10 of 10), and every own check passes. The release runs and make handoff have not been run, so
+the release sequence remains to be run on one commit.
+
+![Routed slice with the partitions' cells, run r13-a](doc/img/nlc_slice_full.png)
+
+The picture (written by `make picture-slice-full`, run r13-a) draws the
+slice with each partition's own cells in place: the window partition on
+the left, the four lanes with their three SRAMs in a row along the north
+edge, the stations in the channels and the east strip on the right.
+
+| Target of release 1.3 | Release 1.2 | Run r13-a |
+|---|---|---|
+| Hold buffers over the slice, at most 7,240 | 14,480 | 3,709 (lane 632, window 720, top 461) |
+| Slice power at TT without the SRAM addition, at most 120.0 mW | 141.16 mW | 107.51 mW |
+| The same less the SRAMs' own power, at least 3 mW lower | 106.78 mW | 102.62 mW (4.16 mW lower) |
+| Setup at SS, no more than 10 ps lower (lane, window, top, flat) | +41.1, +44.4, +60.7, +33.2 ps | +42.1, +49.1, +65.7, +30.5 ps |
+| Hold at FF, at least +5 ps (lane, window, top, flat) | +9.6, +9.6, +9.4, +10.0 ps | +6.2, +6.6, +5.7, +7.3 ps |
+| Insertion and skew on the routed top, at most 595 and 100 ps | 558.2, 33.4 ps | 543.5, 62.1 ps (mean 524.8 ps) |
+| Every other requirement and own check of release 1.2 | met | met in run r13-a, with the slice's second run on the same build |
+
+Open in release 1.3:
+
+- The release sequence (one clean make signoff, the release runs of the
+  three levels and make handoff on one commit) has not been run.
+- Review findings R28 (mutants of the change-of-value enables, which only
+  assertions in the locked bench would catch), R29 (gated registers whose
+  enable reads their own output stay X under a netlist flop model more
+  pessimistic than the sign-off's) and R31 (no check in the tree stage
+  that the stations lead their partitions by at most the planned 20 ps;
+  12.7 ps in run r13-a) stay open (design review).
+- The SRAM gates' saving (about 29.5 mW over the slice) rests on the
+  SRAM view, which charges clock energy on every edge; a compiled SRAM
+  that gates its own clock would leave less.
+- The slice's sign-off still counts the partitions at the power of run
+  ir-1 (35.37 and 6.92 mW), above the 27.34 and 6.71 mW of run r13-a, so
+  its power and IR figures are high.
+- The skew of the late arrivals grew from 33.4 to 62.1 ps, since the
+  SRAMs arrive about 35 ps ahead of their lanes' flops, 10 ps more than
+  planned.
+- scan_en is held low through the timing-driven placement, so its buffer
+  tree is built for load and slew only; functional mode holds it low and
+  shift runs at 10 ns.
+- The SRAM clock gates hang on a leaf buffer's input net, and the worst
+  clock slew of flat timing is at such a gate's CLK pin (73.7 ps at TT);
+  the sign-off bounds the registers' clock pins at 60 ps, not the gates'.
+- CI ran locally beside a layout in 25 minutes; its script now runs its
+  slowest steps side by side, and its time alone was not measured
+  before this commit.
+
 ## Releases
 
 Each release is rebuilt from its commit by `make signoff` in a fresh
@@ -79,6 +147,7 @@ clone, as above; runs/ keeps the record of every run.
 | 1.0 | 9e48799 (tag release-1.0) | release-1 | SIGNOFF PASS at all three levels, release bars | first release |
 | 1.1 | 60fc763 (sources of 4fbb308) | release-1.1c | not signed off: nlc_slice_eco1 open on two 'tool:' rows (frozen check and size goals) | ECO 1 on the routed window: the LMS warm-up ends 32 edges after the 2,048th valid group |
 | 1.2 | 57b2c72 | release-1.2 | SIGNOFF PASS at all three levels, release bars, nothing pending | ECO 1 in the sources, every level laid out again on the outline at 54%, closure stage after routing |
+| 1.3 | sources from 37de0f3 (in progress) | r13-a | not signed off: the release sequence has not run; in run r13-a SIGNOFF PASS at all three levels, the slice's on a second run of the same build | clock gates, SRAM clocks planned, hold buffers at their causes, partition minimum input delays |
 
 ## Closed and open
 
@@ -128,9 +197,10 @@ name in doc/.
 
 ## RTL freeze
 
-The RTL is frozen from commit 1d97fe4 on. rtl/ and tb/ are locked and
-hold release 1.1's function: release 1.0's RTL and bench with the
-warm-up tail of ECO 1. The outline of each level is in the
+The RTL is frozen from commit 1d97fe4 on. tb/ is locked, and rtl/ holds
+release 1.1's function: release 1.0's RTL and bench with the warm-up
+tail of ECO 1. Release 1.3 changes the RTL for its clock gates alone,
+which keep the function and the cycle timing at every port. The outline of each level is in the
 specification, section 8, and the sign-off limits bound each level's die
 area at it. An RTL or outline change needs a reason from a report, a
 review finding or a failing test.
@@ -169,6 +239,7 @@ counts as signed off.
     make own-checks              # the project's own checks of the routed levels
     make hold-causes -o layout   # causes of the hold buffers of a built layout
     make power-split             # power by group of cells, from the recorded runs
+    make picture-slice-full      # the routed slice with the partitions' cells drawn
     make picture-final-nlc_slice # picture of the routed slice (doc/img copies it)
     make ci                      # the landing checks
 
@@ -248,8 +319,9 @@ in every whole run.
   run hold-power-1 traced them to the SRAM view's 50 ps hold time, port
   budgets with no minimum delay, scan links across clock leaves, the
   10 ps repair margin and the split of the clock branches at c0, and
-  run release-1.2 gives the same classes on this layout. None of the
-  fixes that they point to is made yet.
+  run release-1.2 gives the same classes on this layout. The sources
+  of release 1.3 make those fixes (3,709 hold buffers in run r13-a,
+  section Release 1.3 in progress).
 - The clock tree meets the limits of 595 ps and 100 ps, but not the plan
   of the specification, section 7.1: the mean insertion at SS is 535.8 ps
   against 500 ps, and the latest sink 558.2 ps against 550 ps.
@@ -260,9 +332,13 @@ in every whole run.
   width that left 48 nm routed with 203 violations along the east pins;
   the cause at 48 nm was not isolated further (run outline-54).
 - The slice's timing-driven placement left one station register across a
-  lane for a cause that was not found; the placement stage now moves any
-  station register that lies outside its channel into it, and logs each
-  one (two in c0 in run release-1.2).
+  lane in release 1.2, and the placement stage moved it back. The cause
+  was found for release 1.3: with scan_en free during the timing-driven
+  placement, the placer's own repair built scan_en's tree from a
+  half-spread placement, with trunk buffers over a lane that pulled the
+  register's SE pin. scan_en now stays low through that placement, and
+  the stage fails if a station cell lies outside its channel (none in
+  run r13-a).
 - The hold buffer count allows the layout to hold fewer buffers than the
   repairs logged, by no more than the buffers that later repairs removed,
   since those repairs do not name what they remove. A missing hold
