@@ -607,6 +607,21 @@ one level above the leaves (7.3).
                     +- leaf buffers -> partition flops        480 ps
                     +- leaf input net -> ICGx5 -> SRAM clk    455 ps
 
+The table gives the mean arrivals that flat timing of run r13-a measured
+at SS, midway between early and late.
+
+.. table:: Mean clock arrival at SS, run r13-a
+
+   ======================================  ==============
+   Sinks                                   Midway (ps)
+   ======================================  ==============
+   stations c0 to c3                       486.7 to 493.0
+   east strip                              490.0
+   lane flops, lanes 0 to 3                487.1 to 489.7
+   window partition flops                  500.3
+   lane SRAMs                              452.1 to 454.6
+   ======================================  ==============
+
 7.2 Clock gates
 ---------------
 
