@@ -18,7 +18,9 @@ east strip on the right and the south channel below.
 
 ## Status
 
-This commit is release 1.2, the current release. It holds release 1.1's
+Release 1.2, at commit 57b2c72, is the current release; this commit holds
+the sources of release 1.3, which is not yet signed off (section Release
+1.3 in progress below). Release 1.2 holds release 1.1's
 function in its sources: the LMS warm-up ends 32 edges after the 2,048th
 valid group, so that the engine never trains on a store entry not
 written since reset (specification, sections 3.7 and 4.5), which release
