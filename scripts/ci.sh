@@ -53,12 +53,16 @@ finish() {
   cat "$2"
   return $status
 }
-for level in nlc_slice nlc_lane nlc_window; do
+for level in nlc_lane nlc_window; do
   eval "step function-$level finish \$pid_$level $out/function-$level.run"
 done
 
-# Flow through global placement
-step flow make flow THREADS="$threads"
+# Flow through global placement, beside the longest function run, the
+# slice's, which needs no build output
+make flow THREADS="$threads" >"$out/flow.run" 2>&1 &
+pid_flow=$!
+step function-nlc_slice finish $pid_nlc_slice "$out/function-nlc_slice.run"
+step flow finish $pid_flow "$out/flow.run"
 
 # Equivalence of the placed lane, and the constraints and taps of every
 # placed level, side by side
