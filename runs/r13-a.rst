@@ -200,5 +200,6 @@ arrivals lie within 10.2 ps of each other at SS.
   TT, against 45.3 ps before). The sign-off bounds the registers' clock
   pins at 60 ps and passed; the gates' inputs have no bound of their own.
 - CI was run once beside this run's layout and took 25 minutes, failing
-  only the two early checks of the commit before the budget fix; the CI
-  script now runs its slowest steps side by side.
+  only the two early checks of the commit before the budget fix. Alone,
+  on commit 8d13017, it took 20.4 minutes, and with the flow beside the
+  slice's function run (commit e7c3aa8) 13 steps passed in 17.6 minutes.

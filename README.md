@@ -135,9 +135,9 @@ Open in release 1.3:
 - The SRAM clock gates hang on a leaf buffer's input net, and the worst
   clock slew of flat timing is at such a gate's CLK pin (73.7 ps at TT);
   the sign-off bounds the registers' clock pins at 60 ps, not the gates'.
-- CI ran locally beside a layout in 25 minutes; its script now runs its
-  slowest steps side by side, and its time alone was not measured
-  before this commit.
+- CI (13 steps) passed locally from a fresh clone of commit e7c3aa8 with
+  an empty HOME in 17.6 minutes, with nothing else running, after its
+  script put its slowest steps side by side (20.4 minutes before).
 
 ## Releases
 
