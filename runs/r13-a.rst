@@ -201,5 +201,5 @@ arrivals lie within 10.2 ps of each other at SS.
   pins at 60 ps and passed; the gates' inputs have no bound of their own.
 - CI was run once beside this run's layout and took 25 minutes, failing
   only the two early checks of the commit before the budget fix. Alone,
-  on commit 8d13017, it took 20.4 minutes, and with the flow beside the
+  on commit e051beb, it took 20.4 minutes, and with the flow beside the
   slice's function run (commit e7c3aa8) 13 steps passed in 17.6 minutes.
