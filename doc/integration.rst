@@ -351,8 +351,9 @@ The following figures are estimates, for the reasons given.
   phase that puts fewer bumps on a slice gives more drop.
 * Each SRAM draws its Liberty power plus 1.5 mW (specification, section 9),
   which stands in for the real memory's figure.
-* The slice counts each lane at 35.37 mW and the window partition at
-  6.92 mW (run ir-1), since the partitions' views state no power.
+* The slice counts each lane at 27.34 mW and the window partition at
+  6.71 mW (their own sign-off runs in run r13-a, rounded up), since the
+  partitions' views state no power.
 * Power comes from a simulation without cell delays, so glitch power is left
   out, and it is given at TT only.
 

@@ -52,11 +52,12 @@ gds  = "build/nlc_window/final/nlc_window.gds"
 lib  = { slow = "build/nlc_window/views/nlc_window_ss.lib", typical = "build/nlc_window/views/nlc_window_tt.lib", fast = "build/nlc_window/views/nlc_window_ff.lib" }
 
 [power]
-# Each partition draws the power of its own sign-off run (run ir-1).
-# Both are named here, since the slice's ir check took no power for a
-# partition whose run it could not use.
-macro_mw.nlc_lane   = 35.37
-macro_mw.nlc_window = 6.92
+# Each partition draws the power of its own sign-off run (run r13-a:
+# 27.337 and 6.705 mW at TT on the bench workload, the lane's with its
+# SRAMs), rounded up. Both are named here, since the slice's ir check
+# took no power for a partition whose run it could not use.
+macro_mw.nlc_lane   = 27.34
+macro_mw.nlc_window = 6.71
 
 # Bump feed points on M9, written by scripts/bump_sources.py from the final DEF
 sources.VDD = [
