@@ -697,9 +697,9 @@ For the chip, the changes are these.
 Release 1.3 keeps the function, the ports and the outline of release 1.2
 and lays every level out again. Its changes recover power and the hold
 buffers that the flow added at their causes (specification, sections 7.2
-to 7.5 and 11). The figures below come from run r13-a, the development
-run of release 1.3; release 1.2 stays the current release until release
-1.3 is signed off.
+to 7.5 and 11). The figures below come from run release-1.3, whose
+layout equals that of run r13-a, the development run of release 1.3,
+byte for byte.
 
 * Clock gates. Each lane SRAM's clock, the stations' readback and
   parameter registers, the lanes' parameter, link and read registers and
@@ -714,7 +714,7 @@ run of release 1.3; release 1.2 stays the current release until release
   generated again.
 * Clock. The slice's own flops aim at 480 ps midway at SS instead of
   500 ps, and the SRAM clocks 25 ps ahead of the lane's registers. In
-  flat timing of run r13-a the mean late arrival over the 19,177 sinks
+  flat timing of run release-1.3 the mean late arrival over the 19,177 sinks
   is 524.8 ps at SS and 315.8 ps at FF (535.8 ps and 321.4 ps in release
   1.2), the latest 543.5 ps at SS, and the skew 62.1 ps at SS. The
   neighbours' clocks must follow the new mean (section 3).
@@ -724,5 +724,10 @@ run of release 1.3; release 1.2 stays the current release until release
 * Power. At TT on the bench workload the slice draws about 107.5 mW
   without the SRAM addition of the limits, against 141.2 mW in release
   1.2; about 29 mW of the saving is the SRAM clock gates, an estimate that
-  rests on the SRAM view, which charges clock energy on every edge.
+  rests on the SRAM view, which charges clock energy on every edge. The
+  slice's sign-off figure, with the limits' 1.5 mW a SRAM and the
+  partitions at their own runs' power, is 125.5 mW (160.3 mW before).
+* IR drop. The sum of the three drops is 1.104% of the supply (1.588%
+  before), with the lane at 0.259%, along its pins 0.125% and the slice
+  at 0.720%.
 * Every hand-off file of section 11.1 is new and must be taken again.

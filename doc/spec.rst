@@ -932,7 +932,8 @@ bump plan is not given; a smaller pad gives more drop.
 
 The static IR limit is 2.5% of the 0.7 V supply on each rail, with
 1.5 mW for each SRAM. The sign-off runs count each SRAM at 1.5 mW over
-the power of its timing view, 4.37 mW in the lane's run, so the drops
+the power of its timing view, 1.91 mW in the lane's run of release 1.3
+(4.37 mW before the SRAM clock gates of section 7.2), so the drops
 are on the safe side of the limit's assumption. A cell inside a partition sees three drops in
 series, and their sum is held to 2.5%. The drop across the partition's
 own grid is judged by the partition's sign-off run, which feeds the
@@ -977,8 +978,8 @@ that the slice's configuration takes for it, and the current is taken
 at the supply of the ir check, 0.7 V.
 
 The inputs and the resulting bound are given in the following table,
-from the lane and window runs of release-1.2 and the slice's final layout
-of that run.
+from the lane and window runs of release-1.3 and the slice's final layout
+of that run (the outline and the pins are those of release 1.2).
 
 .. table:: Drop along the partition pins
 
@@ -987,22 +988,24 @@ of that run.
    ================================  ====================  ====================
    Pin width, pitch of one net       0.288 um, 5.4 um      0.288 um, 5.4 um
    M7 vias on a pin, pitch           14, 5.4 um            6, 5.4 um
-   Power taken                       35.37 mW              6.92 mW
-   Macro power density               12.09 uW/um2          none
+   Power taken                       27.34 mW              6.71 mW
+   Macro power density               5.28 uW/um2           none
    Cell power density                5.04 uW/um2           3.13 uW/um2
-   Peak current density              17.27 uA/um2          4.47 uA/um2
+   Peak current density              7.54 uA/um2           4.48 uA/um2
    Worst segment                     stub of 4.908 um      stub of 2.892 um
    Band of the worst pin             7.290 um              7.290 um
-   Drop along the pins               2.00 mV, 0.286%       0.18 mV, 0.026%
+   Drop along the pins               0.87 mV, 0.125%       0.18 mV, 0.026%
    ================================  ====================  ====================
 
 The lane's worst case is the VSS pin nearest the north edge of u_lane2,
 whose band lies over the SRAM row and whose west stub reaches 4.908 um
-past its first via. The stubs differ between lanes because the lanes'
+past its first via. With the SRAM clock gates the SRAMs' power density
+fell from 12.09 to 5.28 uW/um2, just above the cells' 5.04 uW/um2, and
+still sets the peak (release 1.2: 35.37 mW, 2.00 mV, 0.286%). The stubs differ between lanes because the lanes'
 origins fall at different phases of the 5.4 um M7 pitch; on the outline
 of release 1.0 and 1.1 the worst stub was 4.26 um (u_lane1, 0.279%). With
-the lane's own 0.291% and the slice's 1.011% (run release-1.2), the sum
-is 1.588% of the supply.
+the lane's own 0.259% and the slice's 0.720% (run release-1.3), the sum
+is 1.104% of the supply (1.588% in run release-1.2).
 
 The peak density holds only while power is spread over the cells'
 area in proportion to it. A cluster of cells that draw more for their

@@ -25,7 +25,7 @@ nlc_slice,exceptions,3
 nlc_slice,hold_slack_ns,0.005718
 nlc_slice,max_delays_ns,10.9846
 nlc_slice,period_ns,0.9846
-nlc_slice,power_mw,157.852
+nlc_slice,power_mw,125.522
 nlc_slice,setup_slack_ns,0.065728
 nlc_slice,synth_cells,8837
 nlc_slice,timed_endpoints,26508
