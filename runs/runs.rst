@@ -77,6 +77,13 @@ placed cells with taps and the tree excluded; area is standard-cell area.
    r13-a      nlc_window  sign-off     +49.1    0.0      +6.6    n/a         0      13,825    2,141.0
    r13-a      nlc_slice   sign-off     +65.7    0.0      +5.7    n/a         0      12,368    2,103.8
    r13-a      nlc_slice   flat timing  +30.5    0.0      +7.3    n/a         n/a    n/a       n/a
+   rel-1.3    nlc_lane    closure      +30.3    0.0      +7.3    0           0      30,646    4,286.8
+   rel-1.3    nlc_window  closure      +39.7    0.0      +7.0    0           0      13,825    2,141.0
+   rel-1.3    nlc_slice   closure      +62.6    0.0      +7.2    0           0      12,368    2,103.8
+   rel-1.3    nlc_lane    sign-off     +42.1    0.0      +6.2    n/a         0      30,646    4,286.8
+   rel-1.3    nlc_window  sign-off     +49.1    0.0      +6.6    n/a         0      13,825    2,141.0
+   rel-1.3    nlc_slice   sign-off     +65.7    0.0      +5.7    n/a         0      12,368    2,103.8
+   rel-1.3    nlc_slice   flat timing  +30.5    0.0      +7.3    n/a         n/a    n/a       n/a
    =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
@@ -120,6 +127,13 @@ failed the fault check on one fault (release-1.2.rst); rel-1.2 is the
 clean run of make signoff on commit 57b2c72 and the release runs on its
 build.
 
+r13-a (record r13-a.rst) is the development run of release 1.3, a clean
+run of make signoff on commit 37de0f3 whose slice failed the fault check
+on the bus plan check's miscount, with a second whole run of the slice
+on the same build. rel-1.3 (record release-1.3.rst) is the clean run of
+make signoff on commit e2c715b and the release runs on its build; its
+final DEFs equal r13-a's byte for byte.
+
 runs/signoff.csv is written by ``signoff run LEVEL --record``. It holds
 the figures of run signoff-3 for the levels of release 1.0; run release-1
 wrote it again unchanged, and its release runs passed the sign-off
@@ -130,5 +144,8 @@ that the hold buffers move (cell area, hold slack, power, wire length).
 Run release-1.2 wrote the rows of the three levels again for the new
 layouts, and the rows of the ECO configurations were taken out. Run r13-a
 wrote the rows of the lane and the window in its make signoff and the
-slice's in its second whole run of the slice on the same build. runs/excerpts/ holds the check lines of each whole sign-off
+slice's in its second whole run of the slice on the same build. Run
+release-1.3 wrote the whole file again; only the slice's power row
+changed, with the partitions' power that the slice's configuration now
+states. runs/excerpts/ holds the check lines of each whole sign-off
 run.

@@ -9,36 +9,46 @@ serve one 130 GBd carrier. The slice is implemented in ASAP7 at
 1.015625 GHz (984.6 ps) as a top level, one window partition and four
 copies of a lane partition, with three SRAMs in each lane.
 
-![Routed slice](doc/img/nlc_slice_final.png)
+![Routed slice with the partitions' cells, run release-1.3](doc/img/nlc_slice_full.png)
 
-The picture shows the routed slice of run release-1.2 (written by `make
-picture-final-nlc_slice`): the window partition and the four lanes as
-hardened columns, the stations in the 12 um channels between them, the
-east strip on the right and the south channel below.
+The picture (written by `make picture-slice-full`, run release-1.3) draws
+the slice with each partition's own cells in place: the window partition
+on the left, the four lanes with their three SRAMs in a row along the
+north edge, the stations in the 12 um channels between them, the east
+strip on the right and the south channel below.
+doc/img/nlc_slice_final.png (`make picture-final-nlc_slice`, the same
+run) draws the slice's own cells with the partitions as hardened columns.
 
 ## Status
 
-Release 1.2, at commit 57b2c72, is the current release; this commit holds
-the sources of release 1.3, which is not yet signed off (section Release
-1.3 in progress below). Release 1.2 holds release 1.1's
-function in its sources: the LMS warm-up ends 32 edges after the 2,048th
-valid group, so that the engine never trains on a store entry not
-written since reset (specification, sections 3.7 and 4.5), which release
-1.1 made as an ECO on the routed window of release 1.0. Every level is
-laid out again from these sources on a new outline, which starts the
-lane at 53.8%, within half a point of the 54% of the requirements
-(specification, section 8): the partitions are 110.16 um high, the
-window 30.576 um wide and the slice 404.592 x 122.430 um. Every level
-now runs a closure stage on its routed database, which times it as the
-sign-off does and mends the endpoints under the flow's margins with no
-placed cell moved.
+Release 1.3, at commit e2c715b, is the current release. It keeps release
+1.2's function, ports and outline and recovers power and hold buffers at
+their causes: clock gates on the SRAMs, the readback chain, the parameter
+bus and the link FIFO (specification, section 7.2), SRAM clocks planned
+ahead of their registers (7.3), a hold repair margin of 7 ps derived from
+the flow's correlation with the sign-off (7.4), hold repaired on the
+routed wires at endpoints under the margin only, scan chains ordered by
+clock leaf (7.5), a 7 ps minimum input delay at the partitions' inputs
+that the slice's registers drive (11) and the slice's flops at 480 ps
+(7.1). The RTL changed for the clock gates alone, and the bench is still
+locked. The lane starts at 53.8%, within half a point of the 54% of the
+requirements (specification, section 8): the partitions are 110.16 um
+high, the window 30.576 um wide and the slice 404.592 x 122.430 um. Every
+level runs a closure stage on its routed database, which times it as
+the sign-off does and mends the endpoints under the flow's margins with
+no placed cell moved.
 
-Run release-1.2 ran `make signoff` on commit 57b2c72 in a fresh clone
+Run release-1.3 ran `make signoff` on commit e2c715b in a fresh clone
 with an empty build folder and an empty HOME, then the release runs of
-the three configurations on that build, then `make handoff` (its record
-is in runs/). It ran through: nlc_lane, nlc_window and nlc_slice end in SIGNOFF PASS
-with signoff/pending empty, and every own check passes. The release runs of the three configurations followed on that build, one at a time, and pass with the record check against the recorded figures: nlc_lane (30 checks), nlc_window (28) and nlc_slice (31). make handoff after them passes. Every figure in the table comes from run
-release-1.2 unless another run is named.
+the three configurations on that build, one at a time, then `make
+handoff` (its record is in runs/). nlc_lane, nlc_window and nlc_slice
+end in SIGNOFF PASS with signoff/pending empty, and every own check
+passes. The release runs of the three
+configurations followed on that build and pass with the record check
+against the recorded figures: nlc_lane (30 checks), nlc_window (28) and
+nlc_slice (31, faults 10 of 10). make handoff after them passes. Every figure in the table comes from run
+release-1.3 unless another run is named; its layout equals that of
+run r13-a, the development run of release 1.3, byte for byte.
 
 Figures marked (e) are estimates: timing rests on the SRAM's
 typical-only Liberty with the 10% derates of the constraints, and the
@@ -49,58 +59,35 @@ for the drop along the partition pins.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, release bars | recorded runs: lane PASS (29 checks), window PASS (27), slice PASS (30, faults 10 of 10), signoff/pending empty; release runs: lane PASS (30), window PASS (28), slice PASS (31) | release-1.2 |
-| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +41.1 ps, window +44.4 ps, top +60.7 ps; flat across both levels +33.2 ps | release-1.2 |
-| Hold at SS and FF (e) | slack >= 0 | lane +9.6 ps, window +9.6 ps, top +9.4 ps; flat +10.0 ps | release-1.2 |
-| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 558.2 ps, 33.4 ps at SS (mean 535.8 ps) | release-1.2 |
-| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | release-1.2 |
-| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.291%, window 0.213%, slice 1.011%; along the partition pins 0.286%; sum 1.588% | release-1.2 |
-| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | release-1.2 |
-| Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | release-1.2 |
-| Coverage | 90% of lines and branches | 99.2% and 97.0% over the whole RTL | release-1.2 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 14 of 20, window 30 of 30 and 20 of 20, slice 29 of 30 and 17 of 20 | release-1.2 |
-| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 924; every chain of every level shifts | release-1.2 |
-| SLVT share | at most 35% of cells | lane 31.5%, window 1.8%, top 1.6% | release-1.2 |
-| Starting utilization | lane 54%, window 58% | 53.8%, 58.4% (check holds each within 0.5 points) | release-1.2 |
-| Channels between partitions | at most 12 um | 12.000 um | release-1.2 |
-| Outline | lane 8,640, window 3,386, slice 50,355 um2 | 8,592.48, 3,368.25, 49,534.2 um2 | release-1.2 |
-| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | release-1.2 |
-| Timing model against flat timing (e) | within the stated tolerance | every port group in all 12 views, func and shift at SS, TT and FF | release-1.2 |
-| Cells at all levels, as sign-off counts them | about 126,000 | 125,831 | release-1.2 |
-| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 32,737 / 14,814 / 15,075 | release-1.2 |
-| Hold buffers | none set | lane 2,473, window 1,607, top 2,819 (732 in c0) by the repairs, and 9, 9 and 117 by the closure stage; their causes in run release-1.2, section 5 | release-1.2 |
-| Power at TT on the bench workload | none set | lane 35.12 mW (30.62 without the 1.5 mW a SRAM that the limits add), window 6.77 mW, slice 160.3 mW with the partitions at their stated power (141.2 without any addition) | release-1.2 |
+| Sign-off | SIGNOFF PASS at every level, release bars | recorded runs: lane PASS (29 checks), window PASS (27), slice PASS (30, faults 10 of 10), signoff/pending empty; release runs: lane PASS (30), window PASS (28), slice PASS (31) | release-1.3 |
+| Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +42.1 ps, window +49.1 ps, top +65.7 ps; flat across both levels +30.5 ps | release-1.3 |
+| Hold at SS and FF (e) | slack >= 0 | lane +6.2 ps, window +6.6 ps, top +5.7 ps; flat +7.3 ps | release-1.3 |
+| Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 543.5 ps, 62.1 ps at SS (mean 524.8 ps) | release-1.3 |
+| DRC, LVS, router violations | clean | 0 DRC markers in the deck's sampled windows, LVS traced clean, 0 router violations at every level | release-1.3 |
+| Static IR drop (e) | 0.5% partition, 2.0% top, 2.5% summed | lane 0.259%, window 0.243%, slice 0.720%; along the partition pins 0.125%; sum 1.104% | release-1.3 |
+| Latency, input to LLRs | 25 cycles, spread 0 | 25 cycles, spread 0 | release-1.3 |
+| Throughput | at least 4.06 GBd | 4.0626 GBd at 984.6 ps | release-1.3 |
+| Coverage | 90% of lines and branches | 99.2% and 96.9% over the whole RTL | release-1.3 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 of 30 and 14 of 20, window 30 of 30 and 20 of 20, slice 29 of 30 and 17 of 20 | release-1.3 |
+| Scan chains | at most 1,000 flops, every chain shifts | 45 chains at the slice ports (8 in each partition), longest 924; every chain of every level shifts | release-1.3 |
+| SLVT share | at most 35% of cells | lane 22.4%, window 1.5%, top 0.1% | release-1.3 |
+| Starting utilization | lane 54%, window 58% | 53.8%, 58.4% (check holds each within 0.5 points) | release-1.3 |
+| Channels between partitions | at most 12 um | 12.000 um | release-1.3 |
+| Outline | lane 8,640, window 3,386, slice 50,355 um2 | 8,592.48, 3,368.25, 49,534.2 um2 | release-1.3 |
+| Bus plan against the routed buses | layers, repeaters, stations, 25 cycles | every bus matches; 25 cycles in every lane, readback 8 | release-1.3 |
+| Timing model against flat timing (e) | within the stated tolerance | every port group in all 12 views, func and shift at SS, TT and FF | release-1.3 |
+| Cells at all levels, as sign-off counts them | about 126,000 | 125,905 | release-1.3 |
+| Routed cells | lane 48,000, window 40,000, top 20,000 at most | 30,646 / 13,825 / 12,368 | release-1.3 |
+| Hold buffers | none set | 3,709 over the slice: lane 632, window 719 + 1 by the closure stage, top 461 (14,480 in release 1.2) | release-1.3 |
+| Power at TT on the bench workload | none set | lane 27.34 mW (22.84 without the 1.5 mW a SRAM that the limits add), window 6.71 mW, slice 125.5 mW with the partitions at their runs' power (107.5 without any addition) | release-1.3 |
 
-## Release 1.3 in progress
+### Release 1.3 against release 1.2
 
-This commit holds the sources of release 1.3, which is not yet signed
-off; release 1.2 above stays the current release. Release 1.3 keeps the
-function, the ports and the outline and recovers power and hold buffers
-at their causes: clock gates on the SRAMs, the readback chain, the
-parameter bus and the link FIFO (specification, section 7.2), SRAM clocks
-planned 25 ps ahead of their registers (7.3), a hold repair margin of
-7 ps derived from the flow's correlation with the sign-off (7.4), hold
-repaired on the routed wires at endpoints under the margin only, scan
-chains ordered by clock leaf (7.5), a 7 ps minimum input delay at the
-partitions' inputs that the slice's registers drive (11) and the slice's
-flops at 480 ps (7.1). The RTL changed for the clock gates alone, and the
-bench is still locked.
+The targets of release 1.3, measured on the release build by `make
+hold-causes` and `make power-split` (run release-1.3, sections 2, 5 and
+6, with the classes and groups before and after).
 
-Run r13-a (its record is in runs/) ran `make signoff` on commit 37de0f3 from an
-empty build folder: nlc_lane and nlc_window end in SIGNOFF PASS, and
-nlc_slice failed its fault check, whose clean pass of the project's own
-checks stopped on a miscount of the bus plan check (fixed in e051beb).
-On the same build, a second whole run of nlc_slice ends in SIGNOFF PASS (30 checks, faults 10 of 10), and every own check passes. The release runs and make handoff have not been run, so
-the release sequence remains to be run on one commit.
-
-![Routed slice with the partitions' cells, run r13-a](doc/img/nlc_slice_full.png)
-
-The picture (written by `make picture-slice-full`, run r13-a) draws the
-slice with each partition's own cells in place: the window partition on
-the left, the four lanes with their three SRAMs in a row along the north
-edge, the stations in the channels and the east strip on the right.
-
-| Target of release 1.3 | Release 1.2 | Run r13-a |
+| Target of release 1.3 | Release 1.2 | Release 1.3 |
 |---|---|---|
 | Hold buffers over the slice, at most 7,240 | 14,480 | 3,709 (lane 632, window 720, top 461) |
 | Slice power at TT without the SRAM addition, at most 120.0 mW | 141.16 mW | 107.51 mW |
@@ -108,36 +95,12 @@ edge, the stations in the channels and the east strip on the right.
 | Setup at SS, no more than 10 ps lower (lane, window, top, flat) | +41.1, +44.4, +60.7, +33.2 ps | +42.1, +49.1, +65.7, +30.5 ps |
 | Hold at FF, at least +5 ps (lane, window, top, flat) | +9.6, +9.6, +9.4, +10.0 ps | +6.2, +6.6, +5.7, +7.3 ps |
 | Insertion and skew on the routed top, at most 595 and 100 ps | 558.2, 33.4 ps | 543.5, 62.1 ps (mean 524.8 ps) |
-| Every other requirement and own check of release 1.2 | met | met in run r13-a, with the slice's second run on the same build |
+| Every other requirement and own check of release 1.2 | met | met |
 
-Open in release 1.3:
-
-- The release sequence (one clean make signoff, the release runs of the
-  three levels and make handoff on one commit) has not been run.
-- Review findings R28 (mutants of the change-of-value enables, which only
-  assertions in the locked bench would catch), R29 (gated registers whose
-  enable reads their own output stay X under a netlist flop model more
-  pessimistic than the sign-off's) and R31 (no check in the tree stage
-  that the stations lead their partitions by at most the planned 20 ps;
-  12.7 ps in run r13-a) stay open (design review).
-- The SRAM gates' saving (about 29.5 mW over the slice) rests on the
-  SRAM view, which charges clock energy on every edge; a compiled SRAM
-  that gates its own clock would leave less.
-- The slice's sign-off still counts the partitions at the power of run
-  ir-1 (35.37 and 6.92 mW), above the 27.34 and 6.71 mW of run r13-a, so
-  its power and IR figures are high.
-- The skew of the late arrivals grew from 33.4 to 62.1 ps, since the
-  SRAMs arrive about 35 ps ahead of their lanes' flops, 10 ps more than
-  planned.
-- scan_en is held low through the timing-driven placement, so its buffer
-  tree is built for load and slew only; functional mode holds it low and
-  shift runs at 10 ns.
-- The SRAM clock gates hang on a leaf buffer's input net, and the worst
-  clock slew of flat timing is at such a gate's CLK pin (73.7 ps at TT);
-  the sign-off bounds the registers' clock pins at 60 ps, not the gates'.
-- CI (13 steps) passed locally from a fresh clone of commit e7c3aa8 with
-  an empty HOME in 17.6 minutes, with nothing else running, after its
-  script put its slowest steps side by side (20.4 minutes before).
+The SRAM gates' share of the saving (a lane's SRAMs 8.60 to 1.22 mW,
+about 29.5 mW over the slice) is an estimate that rests on the SRAM
+view, which charges clock energy on every edge; a compiled SRAM that
+gates its own clock by its enable would leave less to save.
 
 ## Releases
 
@@ -149,37 +112,34 @@ clone, as above; runs/ keeps the record of every run.
 | 1.0 | 9e48799 (tag release-1.0) | release-1 | SIGNOFF PASS at all three levels, release bars | first release |
 | 1.1 | 60fc763 (sources of 4fbb308) | release-1.1c | not signed off: nlc_slice_eco1 open on two 'tool:' rows (frozen check and size goals) | ECO 1 on the routed window: the LMS warm-up ends 32 edges after the 2,048th valid group |
 | 1.2 | 57b2c72 | release-1.2 | SIGNOFF PASS at all three levels, release bars, nothing pending | ECO 1 in the sources, every level laid out again on the outline at 54%, closure stage after routing |
-| 1.3 | sources from 37de0f3 (in progress) | r13-a | not signed off: the release sequence has not run; in run r13-a SIGNOFF PASS at all three levels, the slice's on a second run of the same build | clock gates, SRAM clocks planned, hold buffers at their causes, partition minimum input delays |
+| 1.3 | e2c715b | release-1.3 | SIGNOFF PASS at all three levels, release bars, nothing pending | clock gates, SRAM clocks planned, hold buffers at their causes, partition minimum input delays; layout equal to run r13-a's |
 
 ## Closed and open
 
-Closed: release 1.0 (run release-1) and, in run release-1.2, release
-1.1's function in the sources, laid out again at every level on the
-outline at the lane's 54% (53.8%, within the floorplan check's half
-point), with SIGNOFF PASS at nlc_lane, nlc_window and nlc_slice and
-nothing pending, flat timing across both levels with insertion and
-skew, the timing model in every handed-over view, and every own check,
-in one clean run of make signoff. Every level runs the closure stage
-after routing, which mended 9, 9 and 117 hold endpoints in that run. No
-margin was given away: against release 1.1 no level loses more than
-4.8 ps of setup, and hold improves at the lane, the window and flat.
-The outline's review findings are in the design review (R17 to R23).
-The causes of the hold buffers and the power by level are recorded for
-this layout (run release-1.2, section 5), as the baseline of the next
-job.
+Closed: release 1.0 (run release-1), release 1.2 (run release-1.2) and,
+in run release-1.3, the power and hold-buffer recovery of release 1.3:
+SIGNOFF PASS at nlc_lane, nlc_window and nlc_slice with nothing pending,
+in the recorded and the release runs, flat timing across both levels with insertion and skew,
+the timing model in every handed-over view and every own check, in one
+clean run of make signoff. Every target of release 1.3 is met (table
+above): hold buffers 14,480 to 3,709, the slice's power without the
+SRAM addition 141.16 to 107.51 mW, no setup loss over 5 ps, hold at FF
+at least +5.7 ps, insertion and skew within 595 and 100 ps. The new
+clock gates, the top's clock tree and the port budgets went through the
+specification's review (design review, R24 to R35).
 
-Open: nothing of release 1.2's sign-off. The items under Known weaknesses stay: one planned figure
-is missed (the clock's mean insertion is 535.8 ps against the 500 ps
-plan), and the rest are thin margins, estimates, assumptions and checks
-narrower than they could be. Release 1.1 stays not signed off, as
-released.
+Open: nothing of release 1.3's sign-off. Review findings R28, R29 and
+R31 stay open (design review), and the items under Known weaknesses
+stay: thin margins, estimates, assumptions and checks narrower than
+they could be. The clock's mean insertion (524.8 ps) still misses the
+500 ps plan. Release 1.1 stays not signed off, as released.
 
 ## Hand-off views
 
 `make handoff` builds the views that chip integration takes, from the
 routed levels of the same build, into `build/handoff/`. Nothing of it is
 committed. The integration notes, section 11, describe each view and how
-the chip uses it, and sections 12 and 13 what releases 1.1 and 1.2
+the chip uses it, and sections 12 to 14 what releases 1.1, 1.2 and 1.3
 change for the chip.
 
 | View | File in build/handoff |
@@ -276,9 +236,9 @@ placement, equivalence of the placed lane against its RTL, early
 sign-off of every placed level, the floorplan and scan target checks,
 and the four-state reset check, and ends with a line of passed and failed
 steps. The function checks include coverage at the slice and mutants at
-every level. A CI run of 13 steps took 24 minutes on 15 cores beside the
-layout and sign-off of run release-1.2, and took about 18 minutes alone
-before, with three more steps (run release-1.1c).
+every level. A CI run of 13 steps took 17.6 minutes alone on 15 cores
+(commit e7c3aa8), and 18.6 minutes on commit e2c715b beside the slice's sign-off
+run of run release-1.3.
 
 The routed levels are judged by `make signoff`, outside CI, which runs
 the whole sign-off of the three levels and then the project's own checks
@@ -316,17 +276,36 @@ in every whole run.
   lane's store accepting sample writes in reset, which one of the first
   2,048 valid groups rewrites before the warm-up ends. All rest on
   reasoning, not on a proof, and the bench is locked.
-- Hold at FF is met by 9.6 ps at the lane and the window and 9.4 ps at the top, and by 10.0 ps flat across both levels. About 14,500 hold buffers (2,482 in each lane, 1,616 in the window and
-  2,936 at the top) hold it;
-  run hold-power-1 traced them to the SRAM view's 50 ps hold time, port
-  budgets with no minimum delay, scan links across clock leaves, the
-  10 ps repair margin and the split of the clock branches at c0, and
-  run release-1.2 gives the same classes on this layout. The sources
-  of release 1.3 make those fixes (3,709 hold buffers in run r13-a,
-  section Release 1.3 in progress).
-- The clock tree meets the limits of 595 ps and 100 ps, but not the plan
-  of the specification, section 7.1: the mean insertion at SS is 535.8 ps
-  against 500 ps, and the latest sink 558.2 ps against 550 ps.
+- Hold at FF is met by 6.2 ps at the lane, 6.6 ps at the window and
+  5.7 ps at the top, and by 7.3 ps flat across both levels, down from
+  about 10 ps in release 1.2, since the repair margin came down from 10
+  to 7 ps on the measured correlation of the flow's extraction with the
+  sign-off's (specification, section 7.4). The top's own sign-off reads
+  1.5 ps less than the closure stage on the same database, the largest
+  gap of the three levels. 3,709 hold buffers hold it (14,480 in release
+  1.2); the largest classes left are the window's D inputs (639) and the
+  top's partition input pins (258).
+- The clock tree meets the limits of 595 ps and 100 ps, but not quite
+  the plan of the specification, section 7.1: the mean late insertion at
+  SS is 524.8 ps against 500 ps (535.8 ps in release 1.2); the latest
+  sink, 543.5 ps, meets the 550 ps target. The skew of the late arrivals
+  grew from 33.4 to 62.1 ps, since the SRAMs arrive about 35 ps ahead of
+  their lanes' flops, 10 ps more than the 25 ps planned (7.3).
+- The SRAM clock gates hang on a leaf buffer's input net, and the worst
+  clock slew of flat timing is at such a gate's CLK pin (73.7 ps at TT,
+  45.3 ps in release 1.2). The sign-off bounds the registers' clock pins
+  at 60 ps; the gates' inputs have no bound of their own.
+- Review findings of release 1.3 left open (design review): R28, the
+  mutants of the change-of-value enables, which only assertions in the
+  locked bench would catch; R29, gated registers whose enable reads their
+  own output stay X under a netlist flop model more pessimistic than the
+  sign-off's; R31, no check in the tree stage that the stations lead
+  their partitions by at most the planned 20 ps (12.7 ps measured).
+- scan_en is held low through the timing-driven placement, so its buffer
+  tree is built for load and slew only; functional mode holds it low and
+  shift runs at 10 ns.
+- The lane's registers draw 0.11 mW more than in release 1.2, which was
+  not traced.
 - The lane starts at 53.8% utilization, 0.2 points below 54%: the rows
   that keep the SRAM pins on the M4 tracks come in steps of eight, and
   the next step gives 55.1% (specification, section 8.1).
@@ -340,7 +319,7 @@ in every whole run.
   half-spread placement, with trunk buffers over a lane that pulled the
   register's SE pin. scan_en now stays low through that placement, and
   the stage fails if a station cell lies outside its channel (none in
-  run r13-a).
+  run release-1.3).
 - The hold buffer count allows the layout to hold fewer buffers than the
   repairs logged, by no more than the buffers that later repairs removed,
   since those repairs do not name what they remove. A missing hold
@@ -349,8 +328,10 @@ in every whole run.
   setup by SLVT twins on the worst path only; an endpoint that it cannot
   mend (no setup room for a buffer, a port, the SLVT share at its limit)
   is listed and left, and the stage then fails only on negative slack.
-  Its extraction reads hold up to 0.6 ps more optimistic than the
-  sign-off's on the levels of run release-1.2.
+  Its extraction reads hold up to 1.5 ps more optimistic than the
+  sign-off's (the top in run release-1.3; 0.6 ps in run release-1.2),
+  which the 7 ps hold repair margin allows for (specification, section
+  7.4).
 - The sign-off DRC runs its deck on a sample of each die's windows, so a
   marker outside the sample is not seen.
 - The kit's SRAM has no layout. Its cell is left empty in the GDS, for the
@@ -363,11 +344,13 @@ in every whole run.
   in proportion to their area (specification, section 9.1), not compared
   with a grid analysis.
 - The slice's IR check takes each partition's power from the figure
-  written in the slice's configuration (35.37 and 6.92 mW, run ir-1);
-  the IR sum fails if a partition's run draws more.
+  written in the slice's configuration (27.34 and 6.71 mW, the
+  partitions' own runs rounded up); the IR sum fails if a partition's
+  run draws more, so a change that raises a partition's power needs the
+  figure raised with it.
 - The SRAMs count at their Liberty power plus the 1.5 mW a SRAM that the
   limits add for the IR analysis, so the sign-off power figures hold
-  them twice over; run release-1.2 gives each level's power with and
+  them twice over; run release-1.3 gives each level's power with and
   without the addition.
 - The scan shift simulation runs at zero delay; hold on the chain links is
   left to timing in shift mode, and capture is not simulated.
