@@ -112,7 +112,7 @@ clone, as above; runs/ keeps the record of every run.
 | 1.0 | 9e48799 (tag release-1.0) | release-1 | SIGNOFF PASS at all three levels, release bars | first release |
 | 1.1 | 60fc763 (sources of 4fbb308) | release-1.1c | not signed off: nlc_slice_eco1 open on two 'tool:' rows (frozen check and size goals) | ECO 1 on the routed window: the LMS warm-up ends 32 edges after the 2,048th valid group |
 | 1.2 | 57b2c72 | release-1.2 | SIGNOFF PASS at all three levels, release bars, nothing pending | ECO 1 in the sources, every level laid out again on the outline at 54%, closure stage after routing |
-| 1.3 | e2c715b | release-1.3 | SIGNOFF PASS at all three levels, release bars, nothing pending | clock gates, SRAM clocks planned, hold buffers at their causes, partition minimum input delays; layout equal to run r13-a's |
+| 1.3 | e2c715b (tag release-1.3) | release-1.3 | SIGNOFF PASS at all three levels, release bars, nothing pending | clock gates, SRAM clocks planned, hold buffers at their causes, partition minimum input delays; layout equal to run r13-a's |
 
 ## Closed and open
 
