@@ -236,9 +236,9 @@ placement, equivalence of the placed lane against its RTL, early
 sign-off of every placed level, the floorplan and scan target checks,
 and the four-state reset check, and ends with a line of passed and failed
 steps. The function checks include coverage at the slice and mutants at
-every level. A CI run of 13 steps took 17.6 minutes alone on 15 cores
-(commit e7c3aa8), and 18.6 minutes on commit e2c715b beside the slice's sign-off
-run of run release-1.3.
+every level. A CI run of 13 steps took 14.4 minutes alone on 15 cores
+from a fresh clone with an empty HOME (commit dfe255d), and 18.6 minutes
+on commit e2c715b beside the slice's sign-off run of run release-1.3.
 
 The routed levels are judged by `make signoff`, outside CI, which runs
 the whole sign-off of the three levels and then the project's own checks
