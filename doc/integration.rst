@@ -115,7 +115,8 @@ specification, section 5.3. In short, ``dec_ready`` is 0 from edge r+4
 after the first low sample r, ``llr_valid`` and ``llr_mark`` are 0 from edge r+7,
 and the slice leaves reset at edge r'+7 after the first high sample r', when
 ``dec_ready`` rises. The first word can complete its handshake at edge r'+8,
-and ``llr_data`` is defined from 25 cycles after the end of reset.
+and ``llr_data`` is deterministic at every edge from r'+32 up to edge r+6
+of the next reset, and undefined at other edges.
 
 A reset of one slice alone restarts its group count, and the decoder must
 realign on ``llr_mark`` (section 6). After a scan test the slice is reset
@@ -159,8 +160,9 @@ handshake at an edge where ``dec_valid`` and ``dec_ready`` are both 1, and
 ``dec_ready`` comes from a register. Words enter an eight-word FIFO in
 order, and ``dec_ready`` is 0 only while the FIFO is full or the slice is
 in reset. Decision words leave the FIFO at least four cycles apart, and a
-decision word that finds two decisions already queued is dropped, so the
-decoder needs to pace decisions by ``dec_ready`` alone.
+decision word that finds two decisions already queued is dropped.
+``dec_ready`` alone paces the link, and a decoder that sends decision words
+at least four cycles apart has none dropped.
 
 The decoder finds the lane and tag of each sampled symbol by counting valid
 LLR groups from the last ``llr_mark``. Group g is sampled when g[1:0] is 0,

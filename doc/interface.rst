@@ -64,7 +64,8 @@ decision format of the specification, section 2.
 =========================
 
 The registers live in the window partition and are write-only over the
-link. Their effect is seen in the LLRs.
+link. Their effect is seen in the LLRs. Data bits outside the fields are
+ignored.
 
 .. table:: Configuration registers
 

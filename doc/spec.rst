@@ -485,7 +485,8 @@ Symbols sampled by the window partition's input register while it is in
 reset are dropped. Every group whose LLRs would leave at edge r+7 or later
 is lost: it leaves with ``llr_valid`` 0. Stations and lane pipelines have
 no reset; a reset of 16 cycles or more flushes them with invalid groups.
-Words in the FIFO or on their way to the partitions are lost. A lane
+Words in the FIFO or on their way to the partitions are lost. A division
+or an LMS update still in progress at edge r+7 is abandoned. A lane
 drops sample writes while it is in reset. A reset of the slice alone
 restarts the group count and the warm-up of 4.5, and the decoder realigns
 on llr_mark (5.4).
@@ -520,8 +521,9 @@ Every group has this latency, valid or not.
    25            output register in the east strip
    ============  ============================================
 
-``llr_data`` carries deterministic values from 25 cycles after the end of
-reset on, for gap groups too; before that it is undefined.
+``llr_data`` is deterministic, for gap groups too, at every edge from r'+32
+(section 5.3) up to edge r+6 of the next reset, and undefined at other
+edges.
 
 7 Clocking, modes and scan
 ==========================
