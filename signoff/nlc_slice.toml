@@ -319,3 +319,28 @@ needs   = ["build/nlc_lane/final/nlc_lane.v", "build/nlc_lane/final/nlc_lane.spe
 name  = "warmup_tail_removed"
 patch = "tests/faults/warmup_tail_removed.patch"
 fails = "bench:run/test=unwritten,seed=12,sram_random"
+
+[[fault]]
+name    = "flat_timing_spef_order"
+patch   = "tests/faults/flat_timing_spef_order.patch"
+command = "env LEVEL_ROOT=build FLAT_DIR=build/flat_fault THREADS=4 sh scripts/flat_timing.sh SS:func"
+says    = "FAIL unannotated nets"
+needs   = ["build/nlc_lane/final/nlc_lane.v", "build/nlc_lane/final/nlc_lane.spef",
+           "build/nlc_window/final/nlc_window.v", "build/nlc_window/final/nlc_window.spef",
+           "build/nlc_slice/final/nlc_slice.v", "build/nlc_slice/final/nlc_slice.spef",
+           "build/nlc_slice/reports/6_final_summary.txt"]
+
+[[fault]]
+name    = "scan_shift_broken_link"
+build   = "python3 tests/faults/scan_shift_broken_link.py build/nlc_lane/final/nlc_lane.v"
+command = "make -o layout scan-shift-nlc_lane THREADS=4"
+says    = "scan shift nlc_lane: 7 passed, 1 failed"
+needs   = ["build/nlc_lane/final/nlc_lane.v"]
+
+[[fault]]
+name    = "cell_share_all_slvt"
+patch   = "tests/faults/cell_share_all_slvt.patch"
+command = "make -o layout cell-share"
+says    = "FAIL nlc_lane: SLVT"
+needs   = ["build/nlc_lane/final/nlc_lane.v", "build/nlc_window/final/nlc_window.v",
+           "build/nlc_slice/final/nlc_slice.v"]
