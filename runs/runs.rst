@@ -84,6 +84,10 @@ placed cells with taps and the tree excluded; area is standard-cell area.
    rel-1.3    nlc_window  sign-off     +49.1    0.0      +6.6    n/a         0      13,825    2,141.0
    rel-1.3    nlc_slice   sign-off     +65.7    0.0      +5.7    n/a         0      12,368    2,103.8
    rel-1.3    nlc_slice   flat timing  +30.5    0.0      +7.3    n/a         n/a    n/a       n/a
+   faults-1   nlc_lane    sign-off     +42.1    0.0      +6.2    n/a         0      30,646    4,286.8
+   faults-1   nlc_window  sign-off     +49.1    0.0      +6.6    n/a         0      13,825    2,141.0
+   faults-1   nlc_slice   sign-off     +65.7    0.0      +5.7    n/a         0      12,368    2,103.8
+   faults-1   nlc_slice   flat timing  +30.5    0.0      +7.3    n/a         n/a    n/a       n/a
    =========  ==========  ===========  =======  =======  ======  ==========  =====  ========  ==========
 
 n/c: hold is not checked before the clock tree. n/r: not routed yet.
@@ -134,6 +138,11 @@ on the same build. rel-1.3 (record release-1.3.rst) is the clean run of
 make signoff on commit e2c715b and the release runs on its build; its
 final DEFs equal r13-a's byte for byte.
 
+faults-1 (its record is in this folder) is a clean run of make signoff
+from an empty build folder on the sources of release 1.3, whose slice's
+whole run planted thirteen faults, three more than before (flat timing,
+scan shift and SLVT share); every figure equals rel-1.3's.
+
 runs/signoff.csv is written by ``signoff run LEVEL --record``. It holds
 the figures of run signoff-3 for the levels of release 1.0; run release-1
 wrote it again unchanged, and its release runs passed the sign-off
@@ -147,5 +156,6 @@ wrote the rows of the lane and the window in its make signoff and the
 slice's in its second whole run of the slice on the same build. Run
 release-1.3 wrote the whole file again; only the slice's power row
 changed, with the partitions' power that the slice's configuration now
-states. runs/excerpts/ holds the check lines of each whole sign-off
+states. Run faults-1 wrote the whole file again with no
+change. runs/excerpts/ holds the check lines of each whole sign-off
 run.
