@@ -46,7 +46,11 @@ end in SIGNOFF PASS with signoff/pending empty, and every own check
 passes. The release runs of the three
 configurations followed on that build and pass with the record check
 against the recorded figures: nlc_lane (30 checks), nlc_window (28) and
-nlc_slice (31, faults 10 of 10). make handoff after them passes. Every figure in the table comes from run
+nlc_slice (31, faults 10 of 10). make handoff after them passes. Run
+faults-1, a clean make signoff on the same sources whose slice's fault
+check also plants the own checks' faults of flat timing, scan shift and
+SLVT share, passed at every level with faults 13 of 13 and the same
+figures. Every figure in the table comes from run
 release-1.3 unless another run is named; its layout equals that of
 run r13-a, the development run of release 1.3, byte for byte.
 
@@ -59,7 +63,7 @@ for the drop along the partition pins.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level, release bars | recorded runs: lane PASS (29 checks), window PASS (27), slice PASS (30, faults 10 of 10), signoff/pending empty; release runs: lane PASS (30), window PASS (28), slice PASS (31) | release-1.3 |
+| Sign-off | SIGNOFF PASS at every level, release bars | recorded runs: lane PASS (29 checks), window PASS (27), slice PASS (30, faults 10 of 10; 13 of 13 in run faults-1), signoff/pending empty; release runs: lane PASS (30), window PASS (28), slice PASS (31) | release-1.3, faults-1 |
 | Setup at SS, 5% OCV, extracted (e) | 984.6 ps, slack >= 0 | lane +42.1 ps, window +49.1 ps, top +65.7 ps; flat across both levels +30.5 ps | release-1.3 |
 | Hold at SS and FF (e) | slack >= 0 | lane +6.2 ps, window +6.6 ps, top +5.7 ps; flat +7.3 ps | release-1.3 |
 | Clock insertion, skew (flat, every corner) (e) | at most 595 ps, 100 ps | 543.5 ps, 62.1 ps at SS (mean 524.8 ps) | release-1.3 |
@@ -247,9 +251,14 @@ skew, the scan shift simulation, the SLVT share, the floorplan targets,
 the four-state reset check, the IR sum across the levels, the hold
 buffer count, the class-sum search, the bus plan against the routed
 buses, and the slice's timing model against flat timing in every view
-that is handed over. Each of these was seen to fail on a planted fault
-(tests/faults), and the sign-off's fault check plants each of them again
-in every whole run.
+that is handed over. Each of them has a planted fault in tests/faults,
+and the sign-off's fault check plants each fault again in every whole
+run and passes only if the check then fails with its expected line: the
+class-sum search and the lane's floorplan in the lane's run, the others
+in the slice's (run faults-1: 2 of 2 and 13 of 13). The scan shift
+simulation's fault is a skipped link in the routed lane netlist, since
+a link skipped in the flow's stitch is refused earlier, by the clock
+tree stage's scan ordering.
 
 ## Known weaknesses
 
@@ -354,6 +363,11 @@ in every whole run.
   without the addition.
 - The scan shift simulation runs at zero delay; hold on the chain links is
   left to timing in shift mode, and capture is not simulated.
+- The fault check plants the scan shift fault in the lane alone, the
+  floorplan faults in the lane and the slice, and the flat timing fault
+  in its SS func session alone; the window's scan shift and floorplan
+  and the other four flat sessions run the same scripts without a fault
+  of their own.
 - The timing model rests on the same flat timing that the check compares
   it with, and the check's slope bound of 0.3 ps/ps is that of BUFx4's
   rise table, while its fall table reaches 0.317 ps/ps at SS
