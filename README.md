@@ -256,9 +256,7 @@ and the sign-off's fault check plants each fault again in every whole
 run and passes only if the check then fails with its expected line: the
 class-sum search and the lane's floorplan in the lane's run, the others
 in the slice's (run faults-1: 2 of 2 and 13 of 13). The scan shift
-simulation's fault is a skipped link in the routed lane netlist, since
-a link skipped in the flow's stitch is refused earlier, by the clock
-tree stage's scan ordering.
+simulation's fault is a skipped link in the routed lane netlist.
 
 ## Known weaknesses
 
@@ -367,7 +365,10 @@ tree stage's scan ordering.
   floorplan faults in the lane and the slice, and the flat timing fault
   in its SS func session alone; the window's scan shift and floorplan
   and the other four flat sessions run the same scripts without a fault
-  of their own.
+  of their own. A link skipped in the flow's own stitch cannot be
+  planted as far as the scan shift simulation: the clock tree stage's
+  scan ordering stops on it, so the simulation's fault is planted in
+  the routed netlist instead.
 - The timing model rests on the same flat timing that the check compares
   it with, and the check's slope bound of 0.3 ps/ps is that of BUFx4's
   rise table, while its fall table reaches 0.317 ps/ps at SS
